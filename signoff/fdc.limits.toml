@@ -1,0 +1,68 @@
+# Tozeur-FDC, specification limits of the block (flat, one level)
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 64000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "pix_clk"
+modes = ["func"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "met_clk"
+modes = ["func"]
+period_ns = 16.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.port]]
+name = "pix_in_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["func"]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "met_t*"
+modes = ["func"]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[goal]]
+figure = "bench_mpixel_per_s"
+min = 560
