@@ -1,0 +1,338 @@
+Tozeur-FDC interface
+====================
+
+This document says what is seen at the ports of ``fdc`` and in its
+configuration registers, cycle by cycle where it matters. The testbench and the
+reference model are written from it. ``LANES`` is 4 unless stated, and the
+formulas hold for 3 with 4 replaced by ``LANES``.
+
+Ports
+-----
+
+======================  =====  ==============  ==========  ===================================================
+Port                    Dir    Width           Clock       Meaning
+======================  =====  ==============  ==========  ===================================================
+``pix_clk``             in     1                           pixel clock, 140 MHz
+``pix_rst_n``           in     1               async       pixel reset, active low
+``met_clk``             in     1                           metrology clock, 62.5 MHz, asynchronous to pix_clk
+``met_rst_n``           in     1               async       metrology reset, active low
+``pix_in_valid``        in     1               pix_clk     input beat present
+``pix_in_sos``          in     1               pix_clk     first beat of a stripe
+``pix_in_eos``          in     1               pix_clk     last beat of a stripe
+``pix_in_data``         in     8*LANES         pix_clk     LANES pixels, lane k in bits 8k+7:8k
+``pix_out_valid``       out    1               pix_clk     output beat present
+``pix_out_sos``         out    1               pix_clk     first output beat of a stripe
+``pix_out_eos``         out    1               pix_clk     last output beat of a stripe
+``pix_out_data``        out    8*LANES         pix_clk     LANES pixels, lane k in bits 8k+7:8k
+``met_tvalid``          in     1               met_clk     AXI4-Stream valid
+``met_tready``          out    1               met_clk     AXI4-Stream ready
+``met_tdata``           in     32              met_clk     AXI4-Stream data
+``met_tlast``           in     1               met_clk     last word of a packet
+``scan_en``             in     1               either      scan shift enable, 0 in functional mode
+``scan_mode``           in     1               static      test mode, 0 in functional mode
+``scan_in``             in     8               either      scan chain inputs, chain 7 on met_clk
+``scan_out``            out    8               either      scan chain outputs
+======================  =====  ==============  ==========  ===================================================
+
+Every output is driven from a register or from a register through a few
+gates, never from an input.
+
+Pixel streams
+-------------
+
+A beat is a ``pix_clk`` cycle with ``pix_in_valid`` high. Beat ``c`` of a row
+(0 to 255) carries pixels ``x = 4c + k`` for lanes ``k`` = 0 to 3, so a row is
+1,024 pixels wide and pixel 0 is at the west end. A stripe is ``R`` whole rows,
+``R`` of 1 or more, sent row after row. Its first beat carries ``pix_in_sos``
+and its last beat, column 255 of row ``R - 1``, carries ``pix_in_eos``. Idle
+cycles (``pix_in_valid`` low) may fall anywhere, inside rows or between them.
+There is no back-pressure.
+
+The output stream has the same format. Each stripe gives exactly ``R x 256``
+output beats, row after row, with ``pix_out_sos`` on beat (0, 0) and
+``pix_out_eos`` on beat (R-1, 255). The markers are low on every other beat
+and whenever ``pix_out_valid`` is low. ``pix_out_data`` is not specified while
+``pix_out_valid`` is low.
+
+Stripe states
+~~~~~~~~~~~~~
+
+The pixel side is in one of three states.
+
+=========  ==================================================================  ===================================
+State      Beats                                                               Leaves
+=========  ==================================================================  ===================================
+idle       ignored unless ``pix_in_sos`` is high; such a beat is beat (0, 0)   to stripe, on a beat with sos
+stripe     counted as the next beat; ``pix_in_sos`` is ignored                to flush, on eos at column 255
+flush      ignored, ``pix_in_sos`` included                                    to idle after 513 cycles
+=========  ==================================================================  ===================================
+
+``pix_in_eos`` counts only on column 255. On any other column it is ignored and
+the stripe goes on. After reset the pixel side is idle.
+
+The flush stands in for the two rows below the stripe. If the eos beat is in
+cycle ``t``, the flush occupies cycles ``t+1`` to ``t+513``. A beat with
+``pix_in_sos`` in cycle ``t+513`` or later starts the next stripe. Beats in
+cycles ``t+1`` to ``t+512`` are lost, and a stripe whose sos beat is lost is
+not started: its later beats are ignored until the next beat with sos.
+
+Output pixel value
+~~~~~~~~~~~~~~~~~~
+
+Let ``p(y, x)`` be the input pixel of the stripe at row ``y`` and column
+``x``, with both coordinates clamped into the stripe (``y`` to 0..R-1, ``x`` to
+0..1023), which replicates the edge pixels. Output pixel (r, x) is made from
+six sums of the 5x5 neighbourhood, one for each distance class of a radially
+symmetric kernel:
+
+=====  ========================  ======  ==============================================================
+Sum    Offsets (dy, dx)          Terms   Coefficient
+=====  ========================  ======  ==============================================================
+S0     (0, 0)                    1       k0, kernel word bits 9:0
+S1     (0, ±1), (±1, 0)          4       k1, bits 19:10
+S2     (±1, ±1)                  4       k2, bits 29:20
+S3     (0, ±2), (±2, 0)          4       k3, bits 39:30
+S4     (±1, ±2), (±2, ±1)        8       k4, bits 49:40
+S5     (±2, ±2)                  4       k5, bits 59:50
+=====  ========================  ======  ==============================================================
+
+The coefficients are signed 10-bit numbers in units of 1/256, so a kernel with
+``k0 = 256`` and the rest 0 passes the image unchanged. With
+``acc = S0*k0 + S1*k1 + ... + S5*k5``, the output pixel is
+
+``out = clamp((acc + 128) >>> 8, 0, 255)``
+
+where ``>>>`` is an arithmetic shift (rounding half up).
+
+The kernel word is read from address ``{bank, class mod 64}`` of the kernel
+store, where ``bank`` is the active kernel bank and ``class`` is the focus
+class of pixel (r, x).
+
+Focus class
+~~~~~~~~~~~
+
+The active height tile holds two grid rows, upper ``U[0..255]`` and lower
+``L[0..255]``, of signed 16-bit heights. Grid point ``c`` lies at pixel
+``x = 4c``, and point 256 is taken equal to point 255. For pixel
+``x = 4c + k``, in output row ``r``:
+
+==========================================================  ======================================
+Step                                                        Range
+==========================================================  ======================================
+``U1 = U[min(c+1, 255)]``, ``L1 = L[min(c+1, 255)]``        signed 16 bits
+``hu = 4*U[c] + k*(U1 - U[c])``                             signed, scale 4
+``hl = 4*L[c] + k*(L1 - L[c])``                             signed, scale 4
+``a(0) = 0``, ``a(r+1) = min(a(r) + row_step, 65536)``      0 to 65,536
+``wy = a(r) >>> 8``                                         0 to 256
+``hv = 256*hu + wy*(hl - hu)``                              signed, scale 1,024
+``h = (hv + 512) >>> 10``                                   signed, height units
+``d = h - focal``                                           signed
+``q = (d*scale + 2048) >>> 12``                             signed
+``class = clamp(q, -32, 31)``                               -32 to 31
+==========================================================  ======================================
+
+``focal`` (signed 16 bits), ``scale`` (unsigned 16 bits, in 1/4096 class per
+height unit) and ``row_step`` (unsigned 16 bits, in 1/65536 of the grid
+interval per row) come from the active stripe set. The kernel index is the
+class in 6-bit two's complement.
+
+Output timing and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Output beat (r, c) is complete when the block has the input beat to its east
+and two rows down. We call the cycle in which that happens its completion
+cycle ``E``:
+
+* for ``c < 255``, the cycle in which beat (r+2, c+1) is on the input pins;
+* for ``c = 255``, the cycle after the one in which beat (r+2, 255) is on the
+  input pins. The east edge is replicated, so the column does not wait for the
+  next row.
+
+For rows ``r+2 >= R`` the flush supplies the beats: beat (R, j) stands in
+cycle ``t+1+j`` and beat (R+1, j) in cycle ``t+257+j``, with ``t`` the cycle of
+the eos beat, so the last completion cycle is ``t+513``.
+
+Output beat (r, c) is on the output pins in cycle ``E + 9``, always. With a
+continuous input stream this is 522 cycles after input beat (r, c). Where every
+row takes ``T`` cycles (256 beats and ``T - 256`` idle cycles at the end of
+the row), it is ``2T + 10`` cycles, within the formatter's limit of two rows
+plus 12 cycles. Idle cycles inside a row move the completion of the beats
+behind them and add to their latency in the same way.
+
+Output beats leave at most one per cycle and in order. The stated throughput,
+4 pixels per cycle or 560 Mpixel/s at 140 MHz, is reached with a continuous
+input stream.
+
+Metrology stream
+----------------
+
+The metrology stream is an AXI4-Stream slave on ``met_clk``. A word is
+transferred in a cycle with ``met_tvalid`` and ``met_tready`` high. Words form
+packets that end with ``met_tlast``. The first word of a packet is its header:
+
+============  ==============================================================
+Header bits   Field
+============  ==============================================================
+31:24         type
+23:16         address (kernel packets only)
+15:0          length, the number of payload words that follow
+============  ==============================================================
+
+=========  ========  ==========  ===================================================================
+Type       Code      Capacity    Payload word i
+=========  ========  ==========  ===================================================================
+FOCAL      0x01      1           bits 15:0, signed focal-plane offset of the pending set
+SCALE      0x02      1           bits 15:0 class scale, bits 31:16 row step, of the pending set
+BANK       0x03      1           bits 1:0, kernel bank of the pending set
+KERNEL     0x04      512         pairs: word 2j has kernel bits 31:0, word 2j+1 bits 59:32 in 27:0
+TILE       0x05      256         bits 15:0 upper grid point i, bits 31:16 lower grid point i
+=========  ========  ==========  ===================================================================
+
+Pair ``j`` of a kernel packet writes kernel address ``(address + j) mod 256``,
+that is bank ``address[7:6]``, index ``address[5:0]`` and on. Bits 31:28 of the
+second word are ignored and bits 63:60 of a stored kernel word are 0.
+
+A payload word is used only if its index is below both the header's length and
+the type's capacity. ``met_tlast`` ends the packet on any word, the header
+included, and the next word is a header. So a packet shorter than its header
+says ends at its ``met_tlast`` with the words before it used, and the words of
+a longer one beyond the length are discarded. A kernel pair cut short by
+``met_tlast`` or by the length is dropped. A packet of unknown type is
+discarded up to its ``met_tlast``. Unused header and payload bits are ignored.
+
+``met_tready`` is low while the metrology side is in reset and while the
+command FIFO is full. The FIFO holds 8 commands. Each used payload word of a
+FOCAL, SCALE, BANK or TILE packet is one command, and each kernel pair is one.
+Headers and discarded words take no FIFO entry and are accepted at the stream
+rate.
+
+Stripe sets
+-----------
+
+The heights and configuration of one stripe form a stripe set. The pending
+set is assembled from FOCAL, SCALE and BANK packets and a TILE packet. The
+tile is written into the inactive height bank. The set becomes complete when
+word 255 of a tile is written, and only then.
+
+In the cycle in which a beat with ``pix_in_sos`` starts a stripe, a complete
+pending set becomes active: the height banks swap, the focal offset, class
+scale, row step and kernel bank are copied to the active set, and the pending
+set is no longer complete. The pending registers keep their values, so a later
+set only needs the packets whose values change, and its tile. A stripe that
+starts with no complete pending set uses the active set unchanged. Every pixel
+of a stripe uses the set that was active at its start.
+
+Commands leave the FIFO in order, at most one per ``pix_clk`` cycle. A FOCAL,
+SCALE, BANK or TILE command waits at the head of the FIFO while the pending
+set is complete, until the next stripe start. A kernel command waits at the
+head until a cycle in which no lane reads the kernel store, and then writes
+all LANES copies in the same cycle. The lanes read the kernel store for each
+output beat, so during a continuous stripe the reads leave no free cycle
+between the first output beat and the last. Free cycles are the first 513
+completion cycles of every stripe (rows 0 and 1 give no output), every idle
+input cycle, and all the time between stripes.
+
+Order of the packets
+~~~~~~~~~~~~~~~~~~~~
+
+For stripe ``N + 1`` the metrology unit sends, after stripe ``N`` has started:
+the kernel packets for a bank that is neither active nor pending, then the
+FOCAL, SCALE and BANK packets that change, then the tile. A reload of 64
+kernels is 129 words, 2.06 us or 289 pixel cycles at the metrology rate, and
+fits in the first 513 cycles of stripe ``N``. The tile is 257 words, 4.11 us or
+576 pixel cycles. The set is then complete about 870 pixel cycles after stripe
+``N`` starts, which is within the stripe and its flush for every stripe of two
+rows or more (at least 1,025 cycles). Shorter stripes repeat the active set.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=============================================================  ==========================================================================
+Case                                                           Outcome
+=============================================================  ==========================================================================
+kernel write and kernel read on one SRAM in one cycle          never happens: the write waits for a cycle without a read
+kernel write to the active bank                                written in a free cycle; each output pixel uses either the whole old or
+                                                               the whole new kernel word, and which one is free
+kernel write to the pending bank                               written in a free cycle; if that is before the set's stripe starts, every
+                                                               pixel of the stripe uses the new word
+height write to a bank whose tile waits for its swap           cannot happen: tile commands wait while the pending set is complete, and
+                                                               after the swap they go to the other bank
+stripe set sent while the previous one waits                   waits in the FIFO, then behind it in the stream with ``met_tready`` low
+bank select before its reload has retired                      cannot happen: commands are in order and a kernel write retires before
+                                                               the next command leaves the FIFO
+stripe starting during the 513-cycle flush                     its sos beat is lost and the stripe is not started (see Stripe states)
+``pix_in_eos`` in mid-row                                      ignored, the stripe goes on
+``pix_in_sos`` in mid-stripe                                   ignored, the beat is an ordinary beat of the stripe
+stripe start with no complete stripe set                       the stripe uses the active set unchanged
+unknown packet type                                            discarded up to ``met_tlast``
+packet shorter or longer than its header says                  shorter: ends at ``met_tlast``; longer: the extra words are discarded
+tile cut short                                                 written as far as it went; the set is not complete
+=============================================================  ==========================================================================
+
+Configuration registers
+-----------------------
+
+The block has no register interface. Its configuration is written only by
+packets.
+
+=======================  ======  ========  ===========================================================
+Register                 Bits    Reset     Written by
+=======================  ======  ========  ===========================================================
+pending focal            16      0         FOCAL
+pending scale            16      0         SCALE
+pending row step         16      0         SCALE
+pending kernel bank      2       0         BANK
+pending complete         1       0         word 255 of TILE; cleared at the swap
+active focal             16      0         swap
+active scale             16      0         swap
+active row step          16      0         swap
+active kernel bank       2       0         swap
+active height bank       1       0         swap (toggles); tiles go to the other bank
+=======================  ======  ========  ===========================================================
+
+The SRAM contents are not reset.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and acts synchronously inside, after two
+flip-flops of its own clock, so that no register and no SRAM enable changes
+between clock edges.
+
+``pix_rst_n`` resets the pixel datapath alone: the stripe state (to idle), the
+line buffers' pointers, the window, the classifier and the lanes. From the
+third ``pix_clk`` edge after the pin falls until it rises again, no beat is
+accepted and ``pix_out_valid`` is low. Output beats in flight are lost. The
+command path runs on: no metrology command is lost, tiles and configuration
+are written, and kernel writes find free cycles. After the pin rises, the
+beat on the pins at the third ``pix_clk`` edge is the first that is accepted
+(the fourth where the rise falls inside the synchronizer's setup window), and
+it must carry ``pix_in_sos`` to start a stripe.
+
+``met_rst_n`` resets the command path: the packet decoder, both sides of the
+FIFO, the pending and active sets and the write scheduler. The pixel-clock
+part takes the reset through a synchronizer in ``pix_clk``. ``met_tready`` is
+low from the third ``met_clk`` edge after the pin falls until at least the
+second edge after it rises, and a word accepted in the two cycles before it
+falls is lost with the rest. Commands not yet written are lost, and the active
+set takes its reset values at once. A stripe in progress goes on with class 0
+and kernel address 0 for every output beat whose completion cycle comes both
+16 completion cycles and 32 ``pix_clk`` cycles or more after the reset reaches
+the pixel side. Beats completed earlier may use either set. The
+pixel stream is not interrupted.
+
+A reset must be held low for at least 8 cycles of its own clock, with both
+clocks running: 57 ns for ``pix_rst_n`` and 128 ns for ``met_rst_n``. That
+covers the synchronizer in each clock, which takes 3 cycles, and the deepest
+pipeline to clear, which needs one edge once the reset acts. At power-up both
+resets are held together.
+
+Test mode
+---------
+
+With ``scan_mode`` high every reset synchronizer, the pixel-clock copy of the
+metrology reset included, is bypassed, so the reset pins act directly and the
+tester holds them high while it shifts. ``scan_en`` high shifts the chains:
+``scan_in[i]`` feeds chain ``i`` and chain ``i`` ends at ``scan_out[i]``.
+Chains 0 to 6 are clocked by ``pix_clk`` and chain 7 by ``met_clk``. In
+functional mode both inputs are 0 and ``scan_out`` is not specified.
