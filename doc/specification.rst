@@ -1,0 +1,280 @@
+Tozeur-FDC specification
+========================
+
+Tozeur-FDC is the focus-map dose compensator of a laser direct-write exposure
+head. It sits between the rasterizer on the west and the mirror-array
+formatter on the east, and sharpens each gray pixel against the measured
+height of the substrate. Every pixel gets a height by bilinear interpolation
+of a metrology grid, the height minus the focal plane selects one of 64 focus
+classes, and the class selects a radially symmetric 5x5 deconvolution kernel
+that is applied to the pixel's neighbourhood. The block is ``fdc``, built in
+IHP SG13G2 at 140 MHz and closed flat as one level with twelve SRAM macros.
+
+What the block does at its ports, cycle by cycle, is in the interface
+document (Tozeur-FDC interface). This document covers how it is built: the
+units, the pipeline, the memories, the clocks and resets, the floorplan and
+the budgets.
+
+Size parameter
+--------------
+
+``LANES`` is the number of pixels per clock. A row is always 256 beats.
+
+==================================  ==============  ==============
+Item                                LANES = 4       LANES = 3
+==================================  ==============  ==============
+Row width                           1,024 pixels    768 pixels
+Pixel bus                           32 bits         24 bits
+Throughput at 140 MHz               560 Mpixel/s    420 Mpixel/s
+Kernel SRAMs, 256x64 single port    4               3
+Line buffers, 256x32 two port       4               4
+Height tiles, 256x16 single port    4               4
+==================================  ==============  ==============
+
+``LANES`` is 4, the planned value, which the specification's throughput of
+560 Mpixel/s needs. The run records give the cell counts of the first
+synthesis on which the choice was checked.
+
+Units
+-----
+
+=================  ======  ===================================================================
+Unit               Clock   Contents
+=================  ======  ===================================================================
+``stripe_ctrl``    pix     input register, stripe state (idle, stripe, flush), beat and row
+                           counters, completion events and the 513-cycle flush
+``line_buffer``    pix     four 256x32 two-port SRAMs in rotation, read ahead of the events
+``window``         pix     5 rows by 10 columns of pixels, edge replication, the six
+                           symmetric pre-add sums for each lane
+``height_store``   pix     four 256x16 SRAMs as two banks of an upper and a lower grid row
+``classifier``     pix     bilinear height, defocus, scale, round and clamp to a class, run
+                           ahead of the events
+``kernel_store``   pix     one 256x64 SRAM per lane, reads for the lanes and writes from cfg
+``lane``           pix     six multiplies, sum, round and clamp, one per lane
+``met_decoder``    met     AXI4-Stream slave, header decode, kernel word assembly
+``cdc_fifo``       both    8 commands in flip-flops, Gray pointers through two-flop
+                           synchronizers
+``cfg``            pix     pending and active stripe sets and the write scheduler
+=================  ======  ===================================================================
+
+Pipeline and latency
+--------------------
+
+Output beat (r, c) needs input pixels up to two rows down and two columns to
+the east, which belong to beat (r+2, c+1). We call the cycle in which that
+beat is on the input pins the completion cycle. The last column of a row needs
+nothing from the next beat, because the east edge is replicated, so its
+completion cycle is simply the cycle after beat (r+2, 255). This keeps the
+last beat of each row on time when the rasterizer leaves idle cycles between
+rows.
+
+From the completion cycle the beat takes nine stages:
+
+=====  ==================================================  =====================
+Stage  Work                                                Unit
+=====  ==================================================  =====================
+1      input register at the west pins                     ``stripe_ctrl``
+2      window register, kernel SRAM address registers      ``window``, ``kernel_store``
+3      pre-add sums, kernel SRAM read                      ``window``, ``kernel_store``
+4      transport to the far lanes, coefficient capture     ``lane``, ``kernel_store``
+5      six multiplies                                      ``lane``
+6      sum of six products                                 ``lane``
+7      round and clamp                                     ``lane``
+8      transport to the east                               ``lane``
+9      output register at the east pins                    ``fdc``
+=====  ==================================================  =====================
+
+With a continuous stream, beat (r+2, c+1) comes 2 x 256 + 1 = 513 cycles
+after beat (r, c), so the latency from pin to pin is 513 + 9 = 522 cycles.
+The formatter allows two rows plus 12 cycles, 524, so 2 cycles are left.
+Where each row takes ``T`` cycles the latency is ``2T + 10``.
+
+The front end (stages 1 and 2, the line buffers and the classifier) moves on
+completion events, one per output beat. The lanes (stages 3 to 9) run every
+cycle with a valid bit beside the data. Each lane's kernel address is set up
+with the window register, so the coefficients and the pixels stay aligned
+across idle cycles and after the last beat of a stripe (plan review R2).
+
+Line-buffer data and heights depend only on the position of the output beat,
+which is known ahead. They are read a few events ahead of use and wait in
+small queues, so the SRAM reads and the classifier's multiplies take extra
+register stages at no cost in latency. The classifier runs at most 16 events
+ahead.
+
+Flush
+~~~~~
+
+After the eos beat the block makes 2 x 256 + 1 = 513 completion events, one a
+cycle, which stand in for the two rows below the stripe and the east edge of
+the last row. A flush of only 512 would never complete the last beat and its
+``pix_out_eos`` (plan review R1). The next stripe may start in the 513th
+cycle after the eos beat, where its first event merges with the last flush
+event.
+
+Window
+~~~~~~
+
+Output beat ``c`` of ``LANES`` pixels needs columns ``4c - 2`` to
+``4c + 5``, which are the last two pixels of beat ``c - 1``, beat ``c`` and
+the first two of beat ``c + 1``. Because the window shifts one beat at a time,
+it stores 2 + 4 + 4 = 10 columns, ``2 * LANES + 2`` in general, and not the 8
+that one output needs (plan review R9). Edge replication clamps rows to the
+stripe and columns to the row.
+
+Memories
+--------
+
+The macros are the kit's ``RM_IHPSG13_1P_256x16_c2_bm_bist`` (236.8 x
+118.8 um), ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.5 x 118.8 um) and
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.8 x 137.0 um), together about
+0.87 mm2. All their pins are on one long edge and they block Metal1 to
+Metal4. Each stands behind a wrapper that ties the BIST inputs off and the
+delay selects ``A_DLY`` and ``B_DLY`` to 1.
+
+The read data appears 5.0 to 5.6 ns after the clock edge at the slow corner,
+the two-port macro being the slowest. Of the 7.142 ns period, the 5% late
+derate, the 0.2 ns setup uncertainty and a scan flop's setup of about 0.4 ns
+leave about 0.9 ns, so every SRAM output is captured by a flop right at the
+macro with no logic before it. Enable and write-enable pins are driven
+straight from flip-flops with a synchronous reset, so that no reset moves
+them between clock edges.
+
+The hold requirement on SRAM inputs is up to 1.16 ns at the slow corner and
+0.44 ns at the fast one. To avoid about 1,200 delay cells, each macro's clock
+pin must arrive no later than the flops that launch into it, and preferably
+0.2 to 0.4 ns earlier, which also helps the read path. The skew limit of
+0.6 ns counts every clock sink, macros included.
+
+Kernel store
+~~~~~~~~~~~~
+
+Each lane has its own copy of the four banks of 64 kernels, because every lane
+may need a different kernel in every cycle. A kernel write goes to all copies
+in one cycle in which no lane reads. Reads happen for every output beat, so
+writes find free cycles only in the first 513 events of a stripe, in idle
+cycles and between stripes. A 64-kernel reload needs 129 metrology words, or
+289 pixel cycles, which fits in the first 513 events of a stripe (plan review
+R3 and the second review's first case).
+
+Clocks, resets and modes
+------------------------
+
+==========  =================  ===================================
+Clock       Mode ``func``      Mode ``shift``
+==========  =================  ===================================
+pix_clk     7.142 ns           20 ns
+met_clk     16 ns, async       20 ns, no path between the domains
+==========  =================  ===================================
+
+Uncertainty is 0.2 ns for setup and 50 ps for hold in both modes, with 5%
+derates on cells and nets, early and late. In ``shift`` the tester drives both
+clocks and holds ``scan_en`` and ``scan_mode`` at 1. In ``func`` both are 0.
+Seven scan chains are on ``pix_clk`` and chain 7 is on ``met_clk``, so no
+chain mixes clocks and no lockup latch is needed.
+
+Each reset is taken through two flip-flops of its clock on both edges and then
+acts synchronously. An asynchronous assertion could otherwise clear some flops
+of a running domain between edges while their neighbours still sample the old
+state, which loses a command or moves an SRAM address inside its hold window
+(second review, second case). The cost is that a reset needs its clock to run.
+``pix_rst_n`` resets the pixel datapath only. ``met_rst_n`` resets the command
+path, including its pixel-clock part (FIFO read side and ``cfg``), which takes
+the reset through a synchronizer of its own in ``pix_clk``. A pixel reset alone
+therefore loses no metrology command (plan review R5). In ``scan_mode`` every
+reset synchronizer is bypassed, the cross-domain copy included, so that all
+resets come from pins that the tester holds inactive during shift (plan review
+R6).
+
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper with ``scan_en`` on the
+test enable. They gate the front end by completion event, the lanes' stages by
+valid, and the configuration and write-data registers by write. Each gate's
+enable also opens while its domain is in reset, so the synchronous reset
+reaches the registers behind it.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must be held for 8 cycles of its own clock: 3 cycles for the
+synchronizer to assert, one edge for the deepest register to clear, and 4
+cycles of margin. For ``met_rst_n`` the pixel-clock copy asserts within 3 pixel
+cycles, well inside the 8 metrology cycles, so both sides of the FIFO are in
+reset together for at least 5 metrology cycles.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle with its long edges north and south. The
+starting utilization of 54% is the standard-cell area of the scan-inserted
+netlist plus the macro area, over the core area, at the floorplan. The flow
+computes the core from the netlist, so the figures below are recomputed at
+each synthesis, and the run records hold the values of each run.
+
+The macros stand in three rows. The kernel banks and two height tiles form
+rows N and S on the core's north and south edges, and the line buffers with
+the other two height tiles form a spine in the middle, back to back. Macros
+are placed only in R0 and MX, so their pins always face a logic band. Between
+the rows lie two logic bands, N and S, each holding two lanes. The west end of
+the spine holds the input registers and the window, and the east end the
+output registers, so both bands meet there.
+
+::
+
+          north pin gap: met_t*, clocks, resets, scan_*
+   +-----------------------------------------------------------------+
+   | KB2 (R0)          | HT0 | pin gap |          KB3 (R0)            |  row N
+   |   lane 2 (band N)     classifier, metrology unit    lane 3       |
+   |win| LB2 (MX)      | HT2 | channel | LB3 (MX)             | out |  |  spine
+   |   | LB0 (R0)      | HT3 | channel | LB1 (R0)             |     |  |
+   |   lane 0 (band S)     FIFO read side, cfg           lane 1       |
+   | KB0 (MX)          | HT1 | pin gap |          KB1 (MX)            |  row S
+   +-----------------------------------------------------------------+
+
+The pin gaps in rows N and S and the channel in the spine line up as one
+metrology column, and the metrology unit sits on it halfway between the north
+and south edges, so its paths are about equally long whether its pins are on
+the north edge or, after the planned ECO, on the south edge. Only Metal5
+crosses the macros, so vertical routes use the gaps, which get soft blockages
+to keep logic out of their mouths. The north pin gap holds 57 pins and is at
+least 150 um wide.
+
+Power grid
+----------
+
+Metal1 rails feed the rows. TopMetal1 straps run north to south over the whole
+core and are the block's supply pins, which the top reaches from TopMetal2.
+Metal5 straps run east to west over each macro row to catch the SRAMs' Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and climb to TopMetal1. No
+signal or supply is drawn on TopMetal2. The static drop limit is 2% on each
+rail, with the supply fed where the top's TopMetal2 straps cross the
+TopMetal1 pins, at the pitch that the integration notes state.
+
+Clock tree
+----------
+
+``pix_clk`` enters in the north pin gap and runs down the metrology column to
+the core centre before it branches to both bands and the macro rows, which
+keeps the trunk short. With a fanout limit of 8 and several thousand sinks the
+tree has five levels, estimated at 2.3 to 2.9 ns of insertion delay against
+the limit of 3.0 ns. ``met_clk`` serves only the metrology unit and the write
+side of the FIFO. Insertion delay stays at or below 3.0 ns and skew at or
+below 0.6 ns, at every corner.
+
+Timing budgets
+--------------
+
+=======================  ==================================  =========================================
+Path                     Budget                              Left for the block at 7.142 ns (16 ns)
+=======================  ==================================  =========================================
+pixel in, west           2.9 ns input delay (3.6 after ECO)  4.04 ns (3.34 ns)
+pixel out, east          2.9 ns output delay (3.9 after ECO) 4.04 ns (3.04 ns)
+metrology stream         7.2 ns in and out (8.0 after ECO)   8.6 ns (7.8 ns)
+SRAM read to capture     5.0 to 5.6 ns clock to output       about 0.9 ns after derate and setup
+=======================  ==================================  =========================================
+
+Port budgets count from the mean clock arrival at the registers, so the
+block's own insertion delay is not taken from them. Pixel ports are registered
+next to their pins with no logic between. The base layout is constrained with
+the ECO's figures (3.6, 3.9 and 8.0 ns) so that revision B needs no cell
+changes for them. In ``shift`` every port has 8.0 ns of input and output delay
+on the 20 ns clock. Every port is driven by ``sg13g2_buf_4`` and loaded with
+30 fF.
