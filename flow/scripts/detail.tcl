@@ -1,0 +1,46 @@
+# Design repair and detailed placement, with the placed checks and reports
+
+source flow/scripts/load.tcl
+
+set out $::env(FLOW_OUTPUT_DIR)
+
+# Fanout, slew and load; scan_en is held by case analysis, so it needs -case_ports for its tree
+estimate_parasitics -placement
+repair_design -case_ports
+global_connect
+
+detailed_placement
+check_placement -verbose
+source flow/scripts/check_supply.tcl
+
+# Timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full -fields {fanout capacitance slew} -digits 3 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 3 > $out/endpoints.rpt
+report_wns -digits 3 > $out/summary.rpt
+report_tns -digits 3 >> $out/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_design_area >> $out/summary.rpt
+
+# Constraint checks that fail the run. check_setup also lists endpoints that
+# only a bound from an unclocked pin reaches, and those are constrained.
+with_output_to_variable setup_check { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
+set report [open $out/check_setup.rpt w]
+puts $report $setup_check
+set unconstrained {}
+foreach line [split $setup_check \n] {
+    if {![regexp {^\s+(\S+/\S+)$} $line -> pin]} continue
+    with_output_to_variable paths { report_checks -to [get_pins $pin] -format end }
+    if {[string match "*No paths found*" $paths]} { lappend unconstrained $pin }
+}
+puts $report "unconstrained: [llength $unconstrained] $unconstrained"
+close $report
+if {[llength $unconstrained] || [regexp {(?i)loop|unclocked|no clock} $setup_check]} {
+    puts $setup_check
+    error "constraints: [llength $unconstrained] unconstrained endpoints, or unclocked registers or loops"
+}
+
+write_db $::env(FLOW_OUTPUT_DB)
+write_def $out/fdc.def
+write_verilog $out/fdc.v

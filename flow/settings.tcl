@@ -1,0 +1,61 @@
+# Layout settings of fdc, by stage
+
+# Views: the flow platform's copy of a kit file where it has one, as sign-off
+# reads them, else the kit's own
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+proc view {kind file} {
+    global platform kit
+    if {[file exists $platform/$kind/$file]} { return $platform/$kind/$file }
+    if {[string match sg13g2_* $file]} { return $kit/sg13g2_stdcell/$kind/$file }
+    return $kit/sg13g2_sram/$kind/$file
+}
+set tech_lef [view lef sg13g2_tech.lef]
+set cell_lef [view lef sg13g2_stdcell.lef]
+set slow_lib [view lib sg13g2_stdcell_slow_1p08V_125C.lib]
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+
+# Floorplan
+set utilization 0.54
+set utilization_tolerance 0.005
+set aspect_ratio 1.6
+set core_margin_x 10.08
+set core_margin_y 11.34
+set pin_gap_min 150.0
+set pin_pitch_max 4.8
+set side_pin_pitch 3.78
+set macro_halo 10.0
+set kernel_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set line_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set height_master RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# Routing layers and tracks
+set signal_layers Metal1-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set layer_adjustment {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Power grid
+set rail_width 0.44
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set top_strap_layer TopMetal1
+set top_strap_width 5.0
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+
+# Scan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set pixel_chains 7
+set metrology_chain 7
+set scan_out_buffer sg13g2_buf_2
+
+# Placement
+set place_density 0.62
