@@ -24,10 +24,12 @@ define run_equivalence
 	    --lib $(SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) \
 	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
 	    > $(EQUIV_DIR)/ref.log 2>&1
-	sed -e 's/^\(\s*\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
-	    -e '/^module fdc\b/,/);/s/\<scan_out\>,\?//' $(1) > $(EQUIV_DIR)/in/netlist.v
+	perl -0777 -pe 's/^(module fdc\s*\(.*?\);)/my $$h = $$1; $$h =~ s{\s*\bscan_out\b\s*,?}{}; $$h =~ s{,(\s*\);)$$}{$$1}; $$h/se; s/^(\s*)output (\[\d+:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
+	    $(1) > $(EQUIV_DIR)/in/netlist.v
 	printf '%s\n' \
-	    "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/netlist.v', 'in/ref.v.boxes']]" \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: 'fdc'" \
 	    "verilog_design2_top: 'fdc'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB) $(MACRO_SLOW_LIBS),'$(lib)'))]" \
