@@ -31,7 +31,7 @@ DETAIL_DB = $(FDC_BUILD)/detail/fdc.odb
 PLACED_DEF = $(FDC_BUILD)/detail/fdc.def
 PLACED_NETLIST = $(FDC_BUILD)/detail/fdc.v
 
-.PHONY: synth floorplan grid place detail placed-picture equivalence early floorplan-check flow-ci FORCE
+.PHONY: synth floorplan grid place detail placed-picture equivalence early floorplan-check floorplan-check-fails flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -111,6 +111,12 @@ floorplan-check: $(PLACED_DEF)
 	FLOW_PHASE=floorplan FLOW_DEF=$(FDC_BUILD)/floorplan/fdc.def $(LAYOUT_CHECK) flow/checks/floorplan_targets.tcl
 	FLOW_PHASE=placed FLOW_DEF=$(PLACED_DEF) $(LAYOUT_CHECK) flow/checks/floorplan_targets.tcl
 
-flow-ci: detail equivalence early floorplan-check
+# The same check on broken settings and a swapped pin order must fail
+FLOOR_CASES = tests/cases/floorplan_targets
+floorplan-check-fails: $(PLACED_DEF)
+	! FLOW_SETTINGS=$(FLOOR_CASES)/wrong_settings.tcl FLOW_PHASE=floorplan FLOW_DEF=$(FDC_BUILD)/floorplan/fdc.def $(LAYOUT_CHECK) flow/checks/floorplan_targets.tcl
+	! FLOW_SETTINGS=$(FLOOR_CASES)/wrong_settings.tcl FLOW_PINS=$(FLOOR_CASES)/swapped_sides.pins FLOW_PHASE=placed FLOW_DEF=$(PLACED_DEF) $(LAYOUT_CHECK) flow/checks/floorplan_targets.tcl
+
+flow-ci: detail equivalence early floorplan-check floorplan-check-fails
 
 FORCE:
