@@ -31,7 +31,7 @@ DETAIL_DB = $(FDC_BUILD)/detail/fdc.odb
 PLACED_DEF = $(FDC_BUILD)/detail/fdc.def
 PLACED_NETLIST = $(FDC_BUILD)/detail/fdc.v
 
-.PHONY: synth floorplan grid place detail placed-picture equivalence early floorplan-check floorplan-check-fails flow-ci FORCE
+.PHONY: synth floorplan grid place detail placed-picture equivalence early floorplan-check floorplan-check-fails power-sources flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -73,7 +73,7 @@ $(FLOORPLAN_DB): $(FDC_BUILD)/stamps/floorplan.sum
 # Power grid
 $(GRID_DB): $(FDC_BUILD)/stamps/grid.sum
 	mkdir -p $(@D)
-	FLOW_INPUT_DB=$(FLOORPLAN_DB) FLOW_OUTPUT_DB=$@.new $(LAYOUT) flow/scripts/grid.tcl > $(@D)/grid.log 2>&1 || { tail -20 $(@D)/grid.log; exit 1; }
+	FLOW_INPUT_DB=$(FLOORPLAN_DB) FLOW_OUTPUT_DB=$@.new FLOW_OUTPUT_DIR=$(@D) $(LAYOUT) flow/scripts/grid.tcl > $(@D)/grid.log 2>&1 || { tail -20 $(@D)/grid.log; exit 1; }
 	$(call check_constraint_log,$(@D)/grid.log)
 	mv $@.new $@
 
@@ -116,6 +116,10 @@ FLOOR_CASES = tests/cases/floorplan_targets
 floorplan-check-fails: $(PLACED_DEF)
 	! FLOW_SETTINGS=$(FLOOR_CASES)/wrong_settings.tcl FLOW_PHASE=floorplan FLOW_DEF=$(FDC_BUILD)/floorplan/fdc.def $(LAYOUT_CHECK) flow/checks/floorplan_targets.tcl
 	! FLOW_SETTINGS=$(FLOOR_CASES)/wrong_settings.tcl FLOW_PINS=$(FLOOR_CASES)/swapped_sides.pins FLOW_PHASE=placed FLOW_DEF=$(PLACED_DEF) $(LAYOUT_CHECK) flow/checks/floorplan_targets.tcl
+
+# Feed points for the drop analysis, for the [power] table of signoff/fdc.toml
+power-sources: $(GRID_DB)
+	FLOW_DEF=$(FDC_BUILD)/grid/fdc.def $(LAYOUT_CHECK) flow/scripts/power_sources.tcl | sed -n '/^\[power\]/,$$p'
 
 flow-ci: detail equivalence early floorplan-check floorplan-check-fails
 

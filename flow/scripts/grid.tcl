@@ -35,3 +35,4 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 write_db $::env(FLOW_OUTPUT_DB)
+write_def $::env(FLOW_OUTPUT_DIR)/fdc.def
