@@ -60,17 +60,13 @@ foreach layer $track_layers {
 }
 set_routing_layers -signal $signal_layers
 
-# Macros by master, ordered by the index in their path
+# Macros by master, in the order of their paths (g_copy[0] before g_copy[1])
 proc macros_of {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} continue
-        if {![regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
-            error "floorplan: no index in macro path [$inst getName]"
-        }
-        lappend found [list $index $inst]
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found [list [$inst getName] $inst] }
     }
-    return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
+    return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
 }
 
 set kernel_banks [macros_of $kernel_master]
