@@ -2,8 +2,9 @@
 //
 // One lane weights the six symmetric sums of its pixel's window with the six
 // coefficients of the pixel's kernel, adds the products and rounds the result
-// to an 8-bit pixel. It runs every cycle with a valid bit beside the data, and
-// the valid bit gates the clocks of the wide stage registers.
+// to an 8-bit pixel. It runs every cycle, and the valid bit of the beat gates
+// the clocks of the wide stage registers. The beat's valid and markers travel
+// to the east edge beside the lanes, in the output register's unit.
 module lane (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,42 +12,25 @@ module lane (
 
   // stage 3, from the window
   input  logic             preadd_valid,
-  input  logic             preadd_sos,
-  input  logic             preadd_eos,
   input  logic [5:0][10:0] preadd_sums,
 
   // stage 4, from the kernel store
   input  logic [59:0]      kernel_coefficients,
 
   // stage 8
-  output logic             lane_valid,
-  output logic             lane_sos,
-  output logic             lane_eos,
   output logic [7:0]       lane_pixel
 );
 
-  logic [8:4] valid;
-  logic [8:4] sos;
-  logic [8:4] eos;
+  // Valid of stages 4 and 5, for the gates of stages 5 and 6
+  logic [5:4] valid;
 
-  // Valid and markers
-  // The markers are qualified by valid on entry, so they are low on every
-  // cycle without a beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      sos <= '0;
-      eos <= '0;
     end else begin
-      valid <= {valid[7:4], preadd_valid};
-      sos <= {sos[7:4], preadd_valid & preadd_sos};
-      eos <= {eos[7:4], preadd_valid & preadd_eos};
+      valid <= {valid[4], preadd_valid};
     end
   end
-
-  assign lane_valid = valid[8];
-  assign lane_sos = sos[8];
-  assign lane_eos = eos[8];
 
   // Stage 4, transport of the sums to meet the coefficients
   logic             sums_clk;
