@@ -60,7 +60,7 @@ $(eval $(call content_stamp,detail,$(LOAD) flow/scripts/detail.tcl flow/scripts/
 $(SYNTH_NETLIST): $(FDC_BUILD)/stamps/synth.sum
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTHESIZE) $(@D) $(LANES) $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -h -A12 '^=== fdc ===' $(@D)/cells.rpt | head -4
+	grep -m1 ' cells$$' $(@D)/cells.rpt
 
 # Floorplan, scan flops and pins
 $(FLOORPLAN_DB): $(FDC_BUILD)/stamps/floorplan.sum
@@ -119,7 +119,8 @@ floorplan-check-fails: $(PLACED_DEF)
 
 # Feed points for the drop analysis, for the [power] table of signoff/fdc.toml
 power-sources: $(GRID_DB)
-	FLOW_DEF=$(FDC_BUILD)/grid/fdc.def $(LAYOUT_CHECK) flow/scripts/power_sources.tcl | sed -n '/^\[power\]/,$$p'
+	FLOW_DEF=$(FDC_BUILD)/grid/fdc.def FLOW_POWER=$(FDC_BUILD)/grid/power.toml $(LAYOUT_CHECK) flow/scripts/power_sources.tcl > $(FDC_BUILD)/grid/power.log 2>&1
+	cat $(FDC_BUILD)/grid/power.toml
 
 flow-ci: detail equivalence early floorplan-check floorplan-check-fails
 

@@ -17,7 +17,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-puts "\[power\]"
+set table [open $::env(FLOW_POWER) w]
+puts $table "\[power\]"
 foreach {net first} [list VDD 0 VSS [expr {$top_pitch / 2}]] {
     set points {}
     foreach bpin [[$block findBTerm $net] getBPins] {
@@ -31,5 +32,8 @@ foreach {net first} [list VDD 0 VSS [expr {$top_pitch / 2}]] {
             }
         }
     }
-    puts "sources.$net = \[[join $points {, }]\]"
+    puts $table "sources.$net = \["
+    puts $table "    [join $points ",\n    "],"
+    puts $table "\]"
 }
+close $table
