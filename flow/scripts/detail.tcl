@@ -15,12 +15,12 @@ source flow/scripts/check_supply.tcl
 
 # Timing at the slow corner
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full -fields {fanout capacitance slew} -digits 3 > $out/setup.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format full -fields {fanout capacitance slew} -digits 3 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold.rpt
 report_checks -path_delay max -group_path_count 200 -format end -digits 3 > $out/endpoints.rpt
 report_wns -digits 3 > $out/summary.rpt
 report_tns -digits 3 >> $out/summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $out/electrical.rpt
 report_design_area >> $out/summary.rpt
 
 # Constraint checks that fail the run. check_setup also lists endpoints that
