@@ -22,7 +22,7 @@ define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top fdc -G LANES=$(LANES) --remove-port scan_out \
 	    --lib $(SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) \
-	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
+	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $$(cat $(FDC_BUILD)/synth/rtl.f) \
 	    > $(EQUIV_DIR)/ref.log 2>&1
 	perl -0777 -pe 's/^(module fdc\s*\(.*?\);)/my $$h = $$1; $$h =~ s{\s*\bscan_out\b\s*,?}{}; $$h =~ s{,(\s*\);)$$}{$$1}; $$h/se; s/^(\s*)output (\[\d+:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
 	    $(1) > $(EQUIV_DIR)/in/netlist.v
@@ -39,6 +39,8 @@ define run_equivalence
 	    "clock: [pix_clk, met_clk]" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
+	    "reset: {pix_rst_n: 0, met_rst_n: 0}" \
+	    "reset_cycles: 8" \
 	    "hints: ['in/stages']" \
 	    "budget_wall_s: 1800" \
 	    "threads: 8" \
