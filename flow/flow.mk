@@ -50,7 +50,7 @@ $(FDC_BUILD)/stamps/$(1).sum: $(2) FORCE | $(FDC_BUILD)/stamps
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call content_stamp,synth,tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(RTL_FILES)))
+$(eval $(call content_stamp,synth,tools/synth.tcl tools/tools.mk flow/flow.mk flow/settings.tcl $(CONSTRAINTS) $(RTL_FILES)))
 $(eval $(call content_stamp,floorplan,$(LOAD) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/pins/fdc.pins $(SYNTH_NETLIST)))
 $(eval $(call content_stamp,grid,$(LOAD) flow/scripts/grid.tcl flow/scripts/check_supply.tcl $(FLOORPLAN_DB)))
 $(eval $(call content_stamp,place,$(LOAD) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_supply.tcl $(GRID_DB)))
@@ -59,7 +59,9 @@ $(eval $(call content_stamp,detail,$(LOAD) flow/scripts/detail.tcl flow/scripts/
 # Synthesis
 $(SYNTH_NETLIST): $(FDC_BUILD)/stamps/synth.sum
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTHESIZE) $(@D) $(LANES) $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	mkdir -p $(@D)/rtl && cp $(RTL_FILES) $(@D)/rtl/
+	printf '$(@D)/rtl/%s\n' $(notdir $(RTL_FILES)) > $(@D)/rtl.f
+	$(SYNTHESIZE) $(@D) $(LANES) $$(cat $(@D)/rtl.f) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -m1 ' cells$$' $(@D)/cells.rpt
 
 # Floorplan, scan flops and pins
@@ -98,7 +100,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(DETAIL_DB)
 $(FDC_BUILD)/detail/fdc.png: $(PLACED_DEF) flow/scripts/picture.tcl
 	FLOW_DEF=$(PLACED_DEF) FLOW_PICTURE=$@ $(PICTURE) flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
-# The flow's last netlist against the RTL
+# The flow's last netlist against the RTL, as synthesis read it
 equivalence: $(PLACED_NETLIST)
 	$(call run_equivalence,$(PLACED_NETLIST),$(FDC_BUILD)/synth/stages)
 
