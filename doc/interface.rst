@@ -312,9 +312,10 @@ it must carry ``pix_in_sos`` to start a stripe.
 ``met_rst_n`` resets the command path: the packet decoder, both sides of the
 FIFO, the pending and active sets and the write scheduler. The pixel-clock
 part takes the reset through a synchronizer in ``pix_clk``. ``met_tready`` is
-low from the third ``met_clk`` edge after the pin falls until at least the
-second edge after it rises, and a word accepted in the two cycles before it
-falls is lost with the rest. Commands not yet written are lost, and the active
+low from the second ``met_clk`` edge after the pin falls (the third where the
+fall lands inside the synchronizer's setup window) until the second edge after
+it rises, and a word accepted before it falls is lost with the rest. The first
+word is accepted at the third edge after the rise. Commands not yet written are lost, and the active
 set takes its reset values at once. A stripe in progress goes on with class 0
 and kernel address 0 for every output beat whose completion cycle comes both
 16 completion cycles and 32 ``pix_clk`` cycles or more after the reset reaches
