@@ -12,7 +12,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-MACRO_SLOW_LIBS = $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) $(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib))
+MACRO_SLOW_LIBS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 comma := ,
 empty :=

@@ -6,6 +6,9 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 proc view {kind file} {
     global platform kit
+    # The platform's Liberty of the 256x64 SRAM states its output load limit
+    # in farads, so SRAM timing views always come from the kit.
+    if {$kind eq "lib" && [string match RM_* $file]} { return $kit/sg13g2_sram/lib/$file }
     if {[file exists $platform/$kind/$file]} { return $platform/$kind/$file }
     if {[string match sg13g2_* $file]} { return $kit/sg13g2_stdcell/$kind/$file }
     return $kit/sg13g2_sram/$kind/$file

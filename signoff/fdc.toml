@@ -15,8 +15,12 @@ sdc = ["flow/constraints/func.sdc", "flow/constraints/crossings.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc", "flow/constraints/crossings.sdc"]
 
+# The flow platform's Liberty of this macro gives A_DOUT a capacitance limit
+# of 6.4e-14 pF, a limit in farads read as picofarads, so the kit's own views
+# stand in for it.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
