@@ -3,8 +3,8 @@ Tozeur-FDC interface
 
 This document says what is seen at the ports of ``fdc`` and in its
 configuration registers, cycle by cycle where it matters. The testbench and the
-reference model are written from it. ``LANES`` is 4 unless stated, and the
-formulas hold for 3 with 4 replaced by ``LANES``.
+reference model are written from it. It is written for ``LANES`` = 4, the
+value that is built.
 
 Ports
 -----
@@ -301,7 +301,8 @@ between clock edges.
 
 ``pix_rst_n`` resets the pixel datapath alone: the stripe state (to idle), the
 line buffers' pointers, the window, the classifier and the lanes. From the
-third ``pix_clk`` edge after the pin falls until it rises again, no beat is
+second ``pix_clk`` edge after the pin falls (the third where the fall lands
+inside the synchronizer's setup window) until it rises again, no beat is
 accepted and ``pix_out_valid`` is low. Output beats in flight are lost. The
 command path runs on: no metrology command is lost, tiles and configuration
 are written, and kernel writes find free cycles. After the pin rises, the

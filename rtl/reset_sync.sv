@@ -16,6 +16,13 @@ module reset_sync (
     held <= meta;
   end
 
-  assign rst_n = scan_mode ? raw_rst_n : held;
+  // The bypass is a kit mux cell, so that synthesis cannot merge the raw
+  // pin into the logic behind the synchronizer.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (held),
+    .A1 (raw_rst_n),
+    .S  (scan_mode),
+    .X  (rst_n)
+  );
 
 endmodule
