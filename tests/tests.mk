@@ -1,0 +1,35 @@
+# Scan shift and four-state reset simulations of fdc, included by the top Makefile
+
+TESTS_BUILD ?= build/tests
+NETLIST ?= build/fdc/detail/fdc.v
+TEST_TIMEOUT ?= 900
+
+include tools/sim.mk
+
+TEST_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(TEST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TEST_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS = $(addprefix $(TEST_KIT)/sg13g2_sram/verilog/, \
+    RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v)
+
+# Results of a netlist go to a folder named after the netlist's own folder
+# (detail for the placed netlist, final for the routed one)
+netlist_stage = $(notdir $(patsubst %/,%,$(dir $(1))))
+
+.PHONY: scan-shift
+
+# Scan shift through every chain
+SCAN_CHAINS = 8
+RESET_SYNCHRONIZERS = u_pix_reset_sync u_met_reset_sync u_cmd_reset_sync
+SCAN_BUILD = $(TESTS_BUILD)/scan/$(call netlist_stage,$(NETLIST))
+
+# $(call scan_shift,NETLIST,FOLDER)
+scan_shift = rm -rf $(2) && mkdir -p $(2) \
+    && tclsh tests/scan/trace_chains.tcl $(1) $(2) $(SCAN_CHAINS) $(RESET_SYNCHRONIZERS) \
+    && printf '%s\n' +incdir+$(2) -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(1) tests/scan/scan_tb.sv > $(2)/files.f \
+    && { timeout $(TEST_TIMEOUT) $(call simulate,$(2)/files.f,scan_tb) > $(2)/sim.log 2>&1; \
+         status=$$?; grep 'scan:' $(2)/sim.log; test $$status -eq 0; } \
+    && grep -q '^scan: PASS' $(2)/sim.log
+
+scan-shift: $(NETLIST) tests/scan/trace_chains.tcl tests/scan/scan_tb.sv
+	$(call scan_shift,$(NETLIST),$(SCAN_BUILD))
