@@ -16,7 +16,7 @@ SRAM_MODELS = $(addprefix $(TEST_KIT)/sg13g2_sram/verilog/, \
 # (detail for the placed netlist, final for the routed one)
 netlist_stage = $(notdir $(patsubst %/,%,$(dir $(1))))
 
-.PHONY: scan-shift
+.PHONY: scan-shift scan-shift-fails
 
 # Scan shift through every chain
 SCAN_CHAINS = 8
@@ -33,3 +33,17 @@ scan_shift = rm -rf $(2) && mkdir -p $(2) \
 
 scan-shift: $(NETLIST) tests/scan/trace_chains.tcl tests/scan/scan_tb.sv
 	$(call scan_shift,$(NETLIST),$(SCAN_BUILD))
+
+# Broken copies of the netlist must fail: two chain links swapped in the
+# trace, a clock gate closed during shift in the shift, and the cross-domain
+# reset copy without its bypass in the capture
+SCAN_CASES = $(TESTS_BUILD)/scan/cases
+scan-shift-fails: scan-shift tests/cases/scan_shift/break_netlist.tcl
+	rm -rf $(SCAN_CASES) && mkdir -p $(SCAN_CASES)
+	tclsh tests/cases/scan_shift/break_netlist.tcl $(NETLIST) $(SCAN_BUILD)/chains.rpt $(SCAN_CASES)
+	! { $(call scan_shift,$(SCAN_CASES)/swapped_links.v,$(SCAN_CASES)/swapped_links); } > $(SCAN_CASES)/swapped_links.log 2>&1
+	grep 'scan flops are on no chain' $(SCAN_CASES)/swapped_links.log
+	! { $(call scan_shift,$(SCAN_CASES)/closed_gate.v,$(SCAN_CASES)/closed_gate); } > $(SCAN_CASES)/closed_gate.log 2>&1
+	grep 'scan: FAIL, .* chains shift wrong' $(SCAN_CASES)/closed_gate.log
+	! { $(call scan_shift,$(SCAN_CASES)/copy_bypass.v,$(SCAN_CASES)/copy_bypass); } > $(SCAN_CASES)/copy_bypass.log 2>&1
+	grep 'scan: FAIL, the synchronizer flops reach the logic' $(SCAN_CASES)/copy_bypass.log
