@@ -11,12 +11,13 @@ CELL_MODELS = $(TEST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TEST_KIT)/sg13g2
 SRAM_MODELS = $(addprefix $(TEST_KIT)/sg13g2_sram/verilog/, \
     RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v)
+TEST_RTL = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 
 # Results of a netlist go to a folder named after the netlist's own folder
 # (detail for the placed netlist, final for the routed one)
 netlist_stage = $(notdir $(patsubst %/,%,$(dir $(1))))
 
-.PHONY: scan-shift scan-shift-fails
+.PHONY: scan-shift scan-shift-fails reset-4state reset-4state-rtl reset-4state-netlist reset-4state-fails
 
 # Scan shift through every chain
 SCAN_CHAINS = 8
@@ -47,3 +48,27 @@ scan-shift-fails: scan-shift tests/cases/scan_shift/break_netlist.tcl
 	grep 'scan: FAIL, .* chains shift wrong' $(SCAN_CASES)/closed_gate.log
 	! { $(call scan_shift,$(SCAN_CASES)/copy_bypass.v,$(SCAN_CASES)/copy_bypass); } > $(SCAN_CASES)/copy_bypass.log 2>&1
 	grep 'scan: FAIL, the synchronizer flops reach the logic' $(SCAN_CASES)/copy_bypass.log
+
+# Four-state reset from X at the minimum reset lengths, then traffic
+RESET_BUILD = $(TESTS_BUILD)/reset
+
+# $(call reset_run,FOLDER,DESIGN_FILES,PLUSARGS)
+reset_run = rm -rf $(1) && mkdir -p $(1) \
+    && printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(2) tests/reset/reset_tb.sv > $(1)/files.f \
+    && { timeout $(TEST_TIMEOUT) $(call simulate,$(1)/files.f,reset_tb,$(3)) > $(1)/sim.log 2>&1; \
+         status=$$?; grep 'reset:' $(1)/sim.log; test $$status -eq 0; } \
+    && grep -q '^reset: PASS' $(1)/sim.log
+
+reset-4state: reset-4state-rtl reset-4state-netlist
+
+reset-4state-rtl: $(TEST_RTL) tests/reset/reset_tb.sv
+	$(call reset_run,$(RESET_BUILD)/rtl,$(TEST_RTL))
+
+reset-4state-netlist: $(NETLIST) tests/reset/reset_tb.sv
+	$(call reset_run,$(RESET_BUILD)/$(call netlist_stage,$(NETLIST)),$(NETLIST))
+
+# Resets of 2 ns, which no clock edge sees, must leave unknown outputs
+reset-4state-fails: $(TEST_RTL) tests/reset/reset_tb.sv
+	mkdir -p $(RESET_BUILD)
+	! { $(call reset_run,$(RESET_BUILD)/short,$(TEST_RTL),+pix_reset_ns=2 +met_reset_ns=2); } > $(RESET_BUILD)/short.log 2>&1
+	grep 'reset: FAIL, unknown outputs after reset' $(RESET_BUILD)/short.log
