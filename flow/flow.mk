@@ -22,6 +22,7 @@ include tools/tools.mk
 
 CONSTRAINTS = flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/crossings.sdc
 LOAD = flow/settings.tcl flow/scripts/load.tcl $(CONSTRAINTS)
+REPORTS = flow/scripts/timing_reports.tcl flow/scripts/check_supply.tcl
 
 SYNTH_NETLIST = $(FDC_BUILD)/synth/fdc.v
 FLOORPLAN_DB = $(FDC_BUILD)/floorplan/fdc.odb
@@ -30,14 +31,31 @@ PLACE_DB = $(FDC_BUILD)/place/fdc.odb
 DETAIL_DB = $(FDC_BUILD)/detail/fdc.odb
 PLACED_DEF = $(FDC_BUILD)/detail/fdc.def
 PLACED_NETLIST = $(FDC_BUILD)/detail/fdc.v
+CTS_DB = $(FDC_BUILD)/cts/fdc.odb
+REPAIR_DB = $(FDC_BUILD)/repair/fdc.odb
+GROUTE_DB = $(FDC_BUILD)/groute/fdc.odb
+DROUTE_DB = $(FDC_BUILD)/droute/fdc.odb
+FINAL_DB = $(FDC_BUILD)/final/fdc.odb
+FINAL_DEF = $(FDC_BUILD)/final/fdc.def
+FINAL_NETLIST = $(FDC_BUILD)/final/fdc.v
+FINAL_GDS = $(FDC_BUILD)/final/fdc.gds
+VIEWS = $(FDC_BUILD)/views
 
-.PHONY: synth floorplan grid place detail placed-picture equivalence early floorplan-check floorplan-check-fails power-sources flow-ci FORCE
+.PHONY: synth floorplan grid place detail cts repair groute droute final gds views picture clock-check clock-check-fails handoff signoff signoff-scripts placed-picture equivalence early floorplan-check floorplan-check-fails power-sources flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 grid: $(GRID_DB)
 place: $(PLACE_DB)
 detail: $(DETAIL_DB)
+cts: $(CTS_DB)
+repair: $(REPAIR_DB)
+groute: $(GROUTE_DB)
+droute: $(DROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+views: $(VIEWS)/fdc.lef $(VIEWS)/fdc_slow.lib $(VIEWS)/fdc_fast.lib
+picture: $(FDC_BUILD)/final/fdc.png
 placed-picture: $(FDC_BUILD)/detail/fdc.png
 
 # Content stamps
@@ -55,6 +73,11 @@ $(eval $(call content_stamp,floorplan,$(LOAD) flow/scripts/floorplan.tcl flow/sc
 $(eval $(call content_stamp,grid,$(LOAD) flow/scripts/grid.tcl flow/scripts/check_supply.tcl $(FLOORPLAN_DB)))
 $(eval $(call content_stamp,place,$(LOAD) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_supply.tcl $(GRID_DB)))
 $(eval $(call content_stamp,detail,$(LOAD) flow/scripts/detail.tcl flow/scripts/check_supply.tcl $(PLACE_DB)))
+$(eval $(call content_stamp,cts,$(LOAD) flow/scripts/cts.tcl $(REPORTS) $(DETAIL_DB)))
+$(eval $(call content_stamp,repair,$(LOAD) flow/scripts/repair.tcl $(REPORTS) $(CTS_DB)))
+$(eval $(call content_stamp,groute,$(LOAD) flow/scripts/groute.tcl $(REPORTS) $(REPAIR_DB)))
+$(eval $(call content_stamp,droute,$(LOAD) flow/scripts/droute.tcl flow/scripts/check_supply.tcl $(GROUTE_DB)))
+$(eval $(call content_stamp,final,$(LOAD) flow/scripts/final.tcl flow/scripts/timing_reports.tcl $(DROUTE_DB)))
 
 # Synthesis
 $(SYNTH_NETLIST): $(FDC_BUILD)/stamps/synth.sum
@@ -96,6 +119,92 @@ $(DETAIL_DB): $(FDC_BUILD)/stamps/detail.sum
 	mv $@.new $@
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(DETAIL_DB)
+
+# Stages behind detailed placement: each reads the one before and writes a
+# database, a DEF and its reports into its own folder
+define layout_stage
+$(2): $(FDC_BUILD)/stamps/$(1).sum
+	mkdir -p $$(@D)
+	FLOW_INPUT_DB=$(3) FLOW_OUTPUT_DB=$$@.new FLOW_OUTPUT_DIR=$$(@D) $$(LAYOUT) flow/scripts/$(1).tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
+	$$(call check_constraint_log,$$(@D)/$(1).log)
+	cat $$(@D)/summary.rpt 2>/dev/null || true
+	mv $$@.new $$@
+endef
+
+# Clock tree, SRAM clock pins moved ahead of their registers
+$(eval $(call layout_stage,cts,$(CTS_DB),$(DETAIL_DB)))
+# Setup and hold repair at the slow and the fast corner
+$(eval $(call layout_stage,repair,$(REPAIR_DB),$(CTS_DB)))
+# Global route, repair on its wires, antenna diodes
+$(eval $(call layout_stage,groute,$(GROUTE_DB),$(REPAIR_DB)))
+# Detailed route and fill cells
+$(eval $(call layout_stage,droute,$(DROUTE_DB),$(GROUTE_DB)))
+# Final database, DEF, netlist, extraction and timing
+$(eval $(call layout_stage,final,$(FINAL_DB),$(DROUTE_DB)))
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FDC_BUILD)/final/fdc.spef: $(FINAL_DB)
+
+# GDS: the final DEF with the kit's cell and SRAM layouts, merged by KLayout
+KIT_LAYOUTS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+$(FINAL_GDS): $(FINAL_DEF) flow/scripts/gds.py
+	klayout -zz -r flow/scripts/gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(LAYOUT_LEFS)" \
+	    -rd layouts="$(KIT_LAYOUTS)" -rd def_file=$(FINAL_DEF) -rd gds_file=$(@D)/fdc.new.gds \
+	    -rd empty_ok='RM_IHPSG13_.*BITKIT.*' > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
+	mv $(@D)/fdc.new.gds $@
+
+# Picture of the routed block for the README, a few hundred KB at most
+$(FDC_BUILD)/final/fdc.png: $(FINAL_DEF) flow/scripts/picture.tcl
+	FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=4.0 $(PICTURE) flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	ls -la $@
+
+# Hand-off views, one session per corner. The timing models are written from
+# the mission-mode constraints without the driving cells of the inputs, which
+# would otherwise be counted into every arc.
+$(VIEWS)/view.sdc: $(CONSTRAINTS)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' flow/constraints/func.sdc > $@
+	cat flow/constraints/crossings.sdc >> $@
+
+$(VIEWS)/fdc_%.lib $(VIEWS)/fdc_%.spef: $(FINAL_DB) $(VIEWS)/view.sdc flow/scripts/views.tcl
+	FLOW_CORNER=$* FLOW_INPUT_DB=$(FINAL_DB) FLOW_VIEW_SDC=$(VIEWS)/view.sdc FLOW_OUTPUT_DIR=$(VIEWS) \
+	    $(LAYOUT) flow/scripts/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
+
+$(VIEWS)/fdc.lef: $(VIEWS)/fdc_slow.lib
+
+handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
+	cp $(FINAL_NETLIST) $(FINAL_GDS) $(VIEWS)/
+	cat flow/constraints/func.sdc flow/constraints/crossings.sdc > $(VIEWS)/fdc_func.sdc
+	cat flow/constraints/shift.sdc flow/constraints/crossings.sdc > $(VIEWS)/fdc_shift.sdc
+	ls -la $(VIEWS)
+
+# Clock insertion, skew, SRAM lead and clock slew on the final layout, in
+# each mode at each corner
+CLOCK_CHECKS = $(foreach mode,func shift,$(foreach corner,slow fast,$(FDC_BUILD)/checks/clock_$(mode)_$(corner).log))
+clock-check: $(VIEWS)/fdc_slow.spef $(VIEWS)/fdc_fast.spef
+	mkdir -p $(FDC_BUILD)/checks
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	    FLOW_DEF=$(FINAL_DEF) FLOW_SPEF=$(VIEWS)/fdc_$$corner.spef FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	        $(LAYOUT_CHECK) flow/checks/clock_tree.tcl > $(FDC_BUILD)/checks/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(clock|macro|slew)' $(FDC_BUILD)/checks/clock_$${mode}_$$corner.log | grep -vE ' ok$$| ok, outside' ; \
+	    grep '^clock check' $(FDC_BUILD)/checks/clock_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# The same check with limits it can't meet must fail
+clock-check-fails: $(VIEWS)/fdc_slow.spef
+	mkdir -p $(FDC_BUILD)/checks
+	! FLOW_SETTINGS=tests/cases/clock_tree/tight_limits.tcl FLOW_DEF=$(FINAL_DEF) FLOW_SPEF=$(VIEWS)/fdc_slow.spef \
+	    FLOW_MODE=func FLOW_CORNER=slow $(LAYOUT_CHECK) flow/checks/clock_tree.tcl > $(FDC_BUILD)/checks/clock_tight.log 2>&1
+	grep -E 'FAIL' $(FDC_BUILD)/checks/clock_tight.log | head -5
+
+# Sign-off: the level rebuilt to GDS, the sign-off command, then the
+# project's own scripts. Further scripts join signoff-scripts.
+signoff-scripts: clock-check
+
+signoff: $(FINAL_GDS) handoff
+	status=0; $(SIGNOFF) run signoff/fdc.toml --out build/signoff/fdc || status=1; \
+	    $(MAKE) signoff-scripts || status=1; exit $$status
 
 $(FDC_BUILD)/detail/fdc.png: $(PLACED_DEF) flow/scripts/picture.tcl
 	FLOW_DEF=$(PLACED_DEF) FLOW_PICTURE=$@ $(PICTURE) flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }

@@ -16,6 +16,18 @@ proc view {kind file} {
 set tech_lef [view lef sg13g2_tech.lef]
 set cell_lef [view lef sg13g2_stdcell.lef]
 set slow_lib [view lib sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_cell_libs {
+    slow sg13g2_stdcell_slow_1p08V_125C.lib
+    fast sg13g2_stdcell_fast_1p32V_m40C.lib
+}
+set corner_macro_suffix {
+    slow slow_1p08V_125C
+    fast fast_1p32V_m55C
+}
+set mode_constraints {
+    func {flow/constraints/func.sdc flow/constraints/crossings.sdc}
+    shift {flow/constraints/shift.sdc flow/constraints/crossings.sdc}
+}
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 
 # Floorplan
@@ -28,6 +40,7 @@ set pin_gap_min 150.0
 set pin_pitch_max 4.8
 set side_pin_pitch 3.78
 set macro_halo 10.0
+set macro_spacing 0.42
 set kernel_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set line_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set height_master RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -37,7 +50,7 @@ set signal_layers Metal1-Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_x_pitch 0.48
 set track_y_pitch 0.42
-set layer_adjustment {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustment {Metal1 0.3 Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.15}
 
 # Power grid
 set rail_width 0.44
@@ -62,3 +75,28 @@ set scan_out_buffer sg13g2_buf_2
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+set clock_insertion_max 3.0
+set clock_skew_max 0.6
+set macro_lead_preferred {0.2 0.4}
+set clock_leaf_fanout 8
+set clock_tree_skew 0.08
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set macro_lead_target 0.3
+set clock_small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set clock_macro_driver sg13g2_buf_8
+
+# Repair
+set setup_margin_placed 0.1
+set hold_margin 0.1
+set hold_buffer_percent 20
+set setup_margin_routed 0.05
+
+# Routing
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+set extraction_rules $platform/rcx_patterns.rules

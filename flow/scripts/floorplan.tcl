@@ -122,15 +122,18 @@ place_at [lindex $kernel_banks 0] 0 0 MX
 place_at [lindex $height_tiles 1] $kernel_width 0 MX
 place_at [lindex $kernel_banks 1] $gap_east 0 MX
 
-# Spine: line buffers and height tiles back to back, upper half pins up
+# Spine: line buffers and height tiles back to back, upper half pins up.
+# The lower macros' origins are on the track pitch, so their upper edges
+# miss the spine's middle by a sliver. They stand macro_spacing further down,
+# because a sliver between two macros' obstructions breaks metal spacing.
 set spine_tile [expr {$gap_west - $height_width}]
 set spine_west [expr {$spine_tile - $line_width}]
 place_at [lindex $line_buffers 2] $spine_west $spine_middle MX west
-place_at [lindex $line_buffers 0] $spine_west [expr {$spine_middle - $line_height}] R0 west
+place_at [lindex $line_buffers 0] $spine_west [expr {$spine_middle - $line_height - $macro_spacing}] R0 west
 place_at [lindex $height_tiles 2] $spine_tile $spine_middle MX
-place_at [lindex $height_tiles 3] $spine_tile [expr {$spine_middle - $height_height}] R0
+place_at [lindex $height_tiles 3] $spine_tile [expr {$spine_middle - $height_height - $macro_spacing}] R0
 place_at [lindex $line_buffers 3] $gap_east $spine_middle MX
-place_at [lindex $line_buffers 1] $gap_east [expr {$spine_middle - $line_height}] R0
+place_at [lindex $line_buffers 1] $gap_east [expr {$spine_middle - $line_height - $macro_spacing}] R0
 
 # Halos: no rows within the halo of a macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

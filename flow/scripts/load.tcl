@@ -7,9 +7,20 @@ read_lef $cell_lef
 foreach master $macro_masters {
     read_lef [view lef $master.lef]
 }
-read_liberty $slow_lib
-foreach master $macro_masters {
-    read_liberty [view lib ${master}_slow_1p08V_125C.lib]
+# Stages after the clock tree set timing_corners to time slow and fast together
+if {[info exists timing_corners]} {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        read_liberty -corner $corner [view lib [dict get $corner_cell_libs $corner]]
+        foreach master $macro_masters {
+            read_liberty -corner $corner [view lib ${master}_[dict get $corner_macro_suffix $corner].lib]
+        }
+    }
+} else {
+    read_liberty $slow_lib
+    foreach master $macro_masters {
+        read_liberty [view lib ${master}_slow_1p08V_125C.lib]
+    }
 }
 
 # The floorplan starts from the netlist, later stages from a database
@@ -20,8 +31,9 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
     link_design fdc
 }
 
-read_sdc flow/constraints/func.sdc
-read_sdc flow/constraints/crossings.sdc
+foreach sdc [dict get $mode_constraints func] {
+    read_sdc $sdc
+}
 source $platform/setRC.tcl
 
 if {[info exists ::env(FLOW_INPUT_DB)]} {

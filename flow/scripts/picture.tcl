@@ -9,4 +9,6 @@ foreach master $macro_masters {
 }
 read_def $::env(FLOW_DEF)
 
-save_image -resolution 2.0 $::env(FLOW_PICTURE)
+set resolution 2.0
+if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} { set resolution $::env(FLOW_PICTURE_RESOLUTION) }
+save_image -resolution $resolution $::env(FLOW_PICTURE)

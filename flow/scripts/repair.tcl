@@ -1,0 +1,25 @@
+# Timing repair behind the clock tree, at the slow and the fast corner
+
+set timing_corners {slow fast}
+set ::clock_tree_built 1
+source flow/scripts/load.tcl
+
+set out $::env(FLOW_OUTPUT_DIR)
+set_propagated_clock [all_clocks]
+
+# Slew, load and fanout of the new tree's neighbours
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Setup, then hold with a margin that outlasts routing and extraction
+repair_timing -setup -setup_margin $setup_margin_placed
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+source flow/scripts/check_supply.tcl
+
+estimate_parasitics -placement
+source flow/scripts/timing_reports.tcl
+
+write_db $::env(FLOW_OUTPUT_DB)
+write_def $out/fdc.def
