@@ -1,0 +1,964 @@
+// Self-checking top-level testbench of fdc
+module fdc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fdc_model_pkg::*;
+
+  localparam real MET_PERIOD_NS = 16.0;
+  // met_clk starts off the pixel grid, and the two periods have no common multiple in a run
+  localparam real MET_PHASE_NS = 3.3;
+
+  // tile shapes
+  localparam int TILE_SPREAD = 0;
+  localparam int TILE_SMOOTH = 1;
+  localparam int TILE_STEEP = 2;
+  localparam int TILE_EDGE = 3;
+  localparam int TILE_EXTREME = 4;
+
+  // pixel data
+  localparam int DATA_RANDOM = 0;
+  localparam int DATA_EXTREME = 1;
+  localparam int DATA_RAMP = 2;
+
+  real pix_period_ns;
+  string test_name;
+  int seed;
+  longint watchdog_cycles;
+
+  logic                 pix_clk;
+  logic                 pix_rst_n;
+  logic                 met_clk;
+  logic                 met_rst_n;
+  logic                 pix_in_valid;
+  logic                 pix_in_sos;
+  logic                 pix_in_eos;
+  logic [8*LANES-1:0]   pix_in_data;
+  logic                 pix_out_valid;
+  logic                 pix_out_sos;
+  logic                 pix_out_eos;
+  logic [8*LANES-1:0]   pix_out_data;
+  logic                 met_tvalid;
+  logic                 met_tready;
+  logic [31:0]          met_tdata;
+  logic                 met_tlast;
+  logic                 scan_en;
+  logic                 scan_mode;
+  logic [7:0]           scan_in;
+  logic [7:0]           scan_out;
+
+  fdc dut (.*);
+
+  fdc_model model;
+
+  // random numbers, independent of the simulator's own
+  longint unsigned random_state;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    int unsigned span = high - low + 1;
+    return low + int'(random_word() % span);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // clocks
+
+  task automatic start_clocks();
+    fork
+      forever #(pix_period_ns / 2.0) pix_clk = ~pix_clk;
+      begin
+        #(MET_PHASE_NS);
+        forever #(MET_PERIOD_NS / 2.0) met_clk = ~met_clk;
+      end
+    join_none
+  endtask
+
+  // distance from now to the nearest rising edge of each clock
+  function automatic real edge_distance(real first_edge, real period);
+    real phase = $realtime - first_edge;
+    phase = phase - $floor(phase / period) * period;
+    return (phase < period - phase) ? phase : period - phase;
+  endfunction
+
+  // monitors
+
+  always @(posedge pix_clk)
+    if (model != null)
+      model.pixel_edge(pix_in_valid, pix_in_sos, pix_in_eos, pix_in_data,
+                       pix_out_valid, pix_out_sos, pix_out_eos, pix_out_data,
+                       pix_rst_n, met_rst_n, $realtime);
+
+  bit met_taken;
+  longint met_words_taken;
+
+  always @(posedge met_clk) begin
+    if (model != null)
+      model.metrology_edge(met_tvalid, met_tready, met_tdata, met_tlast, met_rst_n);
+    if (met_tvalid && met_tready) begin
+      met_taken = 1;
+      met_words_taken++;
+    end
+  end
+
+  // pixel stream driver
+
+  typedef struct packed {
+    logic        mark;
+    logic        valid;
+    logic        sos;
+    logic        eos;
+    logic [31:0] data;
+  } pixel_beat_t;
+
+  pixel_beat_t pixel_queue[$];
+  bit idle_noise;
+  int marks_driven;
+
+  function automatic pixel_beat_t idle_beat();
+    pixel_beat_t beat = '0;
+    if (idle_noise) begin
+      beat.sos = chance(10);
+      beat.eos = chance(10);
+      beat.data = random_word();
+    end
+    return beat;
+  endfunction
+
+  always @(negedge pix_clk) begin
+    pixel_beat_t beat;
+    if (pixel_queue.size() != 0) beat = pixel_queue.pop_front();
+    else beat = idle_beat();
+    pix_in_valid = beat.valid;
+    pix_in_sos = beat.sos;
+    pix_in_eos = beat.eos;
+    pix_in_data = beat.data;
+    if (beat.mark) marks_driven++;
+  end
+
+  function automatic void push_idle(int cycles);
+    repeat (cycles) pixel_queue.push_back(idle_beat());
+  endfunction
+
+  function automatic void push_beat(bit sos, bit eos, logic [31:0] data, bit mark);
+    pixel_beat_t beat;
+    beat.mark = mark;
+    beat.valid = 1;
+    beat.sos = sos;
+    beat.eos = eos;
+    beat.data = data;
+    pixel_queue.push_back(beat);
+  endfunction
+
+  function automatic logic [31:0] beat_data(int style, int row, int column);
+    logic [31:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      case (style)
+        DATA_EXTREME: data[8*lane +: 8] = chance(50) ? 8'hff : 8'h00;
+        DATA_RAMP: data[8*lane +: 8] = 8'(column * LANES + lane + 3 * row);
+        default: data[8*lane +: 8] = 8'(random_word());
+      endcase
+    end
+    return data;
+  endfunction
+
+  // Stray markers are placed by beat number within the stripe. Gaps inside
+  // rows come at random, the gap after each row is fixed or random up to row_gap.
+  function automatic void push_stripe(int rows, int gap_percent = 0, int row_gap = 0,
+                                      bit random_row_gap = 0, int data_style = DATA_RANDOM,
+                                      bit mark = 1, int stray_eos = -1, int stray_sos = -1);
+    for (int row = 0; row < rows; row++) begin
+      for (int column = 0; column < BEATS; column++) begin
+        int number = row * BEATS + column;
+        bit first = (number == 0);
+        bit last = (row == rows - 1 && column == BEATS - 1);
+        if (gap_percent != 0 && !first)
+          while (chance(gap_percent)) pixel_queue.push_back(idle_beat());
+        push_beat(first || number == stray_sos, last || number == stray_eos,
+                  beat_data(data_style, row, column), first && mark);
+      end
+      if (row < rows - 1) push_idle(random_row_gap ? random_range(0, row_gap) : row_gap);
+    end
+  endfunction
+
+  task automatic wait_mark(int count);
+    while (marks_driven < count) @(posedge pix_clk);
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge pix_clk);
+  endtask
+
+  // metrology stream driver
+
+  typedef struct packed {
+    logic        last;
+    logic [31:0] data;
+  } met_word_t;
+
+  met_word_t met_queue[$];
+  met_word_t met_current;
+  bit met_presenting;
+  bit met_abort_request;
+  int met_gap_percent;
+
+  always @(negedge met_clk) begin
+    if (met_taken || met_abort_request) met_presenting = 0;
+    met_taken = 0;
+    met_abort_request = 0;
+    if (!met_presenting && met_queue.size() != 0 && !chance(met_gap_percent)) begin
+      met_current = met_queue.pop_front();
+      met_presenting = 1;
+    end
+    met_tvalid = met_presenting;
+    met_tdata = met_presenting ? met_current.data : random_word();
+    met_tlast = met_presenting ? met_current.last : chance(50);
+  end
+
+  // drop the word on offer and everything queued behind it
+  function automatic void met_abort();
+    met_queue.delete();
+    met_abort_request = 1;
+  endfunction
+
+  function automatic void push_word(logic [31:0] data, bit last);
+    met_word_t word;
+    word.last = last;
+    word.data = data;
+    met_queue.push_back(word);
+  endfunction
+
+  function automatic logic [31:0] header(int kind, int address, int length);
+    logic [31:0] word;
+    word[31:24] = kind[7:0];
+    word[23:16] = address[7:0];
+    word[15:0] = length[15:0];
+    return word;
+  endfunction
+
+  function automatic logic [31:0] with_noise(logic [31:0] used, int used_bits);
+    logic [31:0] noise = random_word();
+    return (noise & ~((32'h1 << used_bits) - 1)) | (used & ((32'h1 << used_bits) - 1));
+  endfunction
+
+  function automatic logic [63:0] random_kernel();
+    int coefficients[6];
+    int sum = 0;
+    logic [63:0] word = '0;
+    if (chance(6)) begin
+      for (int index = 0; index < 6; index++) coefficients[index] = random_range(-512, 511);
+    end else begin
+      for (int index = 1; index < 6; index++) coefficients[index] = random_range(-24, 24);
+      sum = 4 * (coefficients[1] + coefficients[2] + coefficients[3] + coefficients[5]) + 8 * coefficients[4];
+      coefficients[0] = int'(clamp(256 - sum + random_range(-48, 48), -512, 511));
+    end
+    for (int index = 0; index < 6; index++) word[index*10 +: 10] = coefficients[index][9:0];
+    return word;
+  endfunction
+
+  function automatic logic [63:0] plain_kernel(int center, int neighbour);
+    logic [63:0] word = '0;
+    word[9:0] = center[9:0];
+    word[19:10] = neighbour[9:0];
+    return word;
+  endfunction
+
+  function automatic void push_kernel_pair(logic [63:0] word, bit last);
+    push_word(word[31:0], 0);
+    push_word(with_noise({4'b0, word[59:32]}, 28), last);
+  endfunction
+
+  function automatic void send_kernels(int address, int count);
+    push_word(header(KERNEL, address, 2 * count), 0);
+    for (int pair = 0; pair < count; pair++) push_kernel_pair(random_kernel(), pair == count - 1);
+  endfunction
+
+  function automatic void send_kernel_word(int address, logic [63:0] word);
+    push_word(header(KERNEL, address, 2), 0);
+    push_kernel_pair(word, 1);
+  endfunction
+
+  function automatic void send_focal(int focal);
+    push_word(header(FOCAL, random_word(), 1), 0);
+    push_word(with_noise(focal, 16), 1);
+  endfunction
+
+  function automatic void send_scale(int scale, int row_step);
+    push_word(header(SCALE, random_word(), 1), 0);
+    push_word({row_step[15:0], scale[15:0]}, 1);
+  endfunction
+
+  function automatic void send_bank(int bank);
+    push_word(header(BANK, random_word(), 1), 0);
+    push_word(with_noise(bank, 2), 1);
+  endfunction
+
+  // tiles
+
+  int tile_upper[BEATS];
+  int tile_lower[BEATS];
+
+  function automatic void make_tile(int shape);
+    int walk_upper = random_range(-2000, 2000);
+    int walk_lower = random_range(-2000, 2000);
+    for (int point = 0; point < BEATS; point++) begin
+      case (shape)
+        TILE_SMOOTH: begin
+          walk_upper = int'(clamp(walk_upper + random_range(-250, 250), -4000, 4000));
+          walk_lower = int'(clamp(walk_lower + random_range(-250, 250), -4000, 4000));
+          tile_upper[point] = walk_upper;
+          tile_lower[point] = walk_lower;
+        end
+        TILE_EDGE: begin
+          tile_upper[point] = 0;
+          tile_lower[point] = 0;
+        end
+        TILE_EXTREME: begin
+          tile_upper[point] = chance(50) ? -32768 : 32767;
+          tile_lower[point] = chance(50) ? -32768 : random_range(-32768, 32767);
+        end
+        default: begin
+          tile_upper[point] = random_range(-3000, 3000);
+          tile_lower[point] = random_range(-3000, 3000);
+        end
+      endcase
+    end
+
+    // a steep last interval, and a last point far from the first
+    if (shape == TILE_STEEP) begin
+      tile_upper[0] = -3000;
+      tile_lower[0] = 3000;
+      tile_upper[254] = -2000;
+      tile_upper[255] = 1000;
+      tile_lower[254] = 1500;
+      tile_lower[255] = -500;
+    end
+
+    // a different class on each of the last beats of a row
+    if (shape == TILE_EDGE) begin
+      int pattern[10] = '{-20, 13, -7, 25, -30, 5, 17, -12, 9, -26};
+      for (int index = 0; index < 10; index++) begin
+        tile_upper[246 + index] = pattern[index];
+        tile_lower[246 + index] = -pattern[index] / 2 + 3;
+      end
+    end
+  endfunction
+
+  function automatic void send_tile(int words = BEATS, int length = BEATS);
+    push_word(header(TILE, random_word(), length), 0);
+    for (int index = 0; index < words; index++) begin
+      int point = index % BEATS;
+      push_word({tile_lower[point][15:0], tile_upper[point][15:0]}, index == words - 1);
+    end
+  endfunction
+
+  function automatic void send_set(int focal, int scale, int row_step, int bank);
+    send_focal(focal);
+    send_scale(scale, row_step);
+    send_bank(bank);
+    send_tile();
+  endfunction
+
+  function automatic void send_random_set(int shape, int bank);
+    make_tile(shape);
+    if (shape == TILE_EXTREME)
+      send_set(chance(50) ? -32768 : 32767, 65535, 65535, bank);
+    else
+      send_set(random_range(-300, 300), random_range(30, 80),
+               chance(20) ? 65535 : random_range(0, 40000), bank);
+  endfunction
+
+  task automatic wait_met_drained();
+    while (met_queue.size() != 0 || met_presenting) @(posedge met_clk);
+  endtask
+
+  // every command accepted so far has landed, however slow the crossing
+  task automatic wait_settled();
+    wait_met_drained();
+    while (!model.settled()) @(posedge pix_clk);
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_quiet();
+    while (pixel_queue.size() != 0) @(posedge pix_clk);
+    wait_cycles(2);
+    while (!model.quiet()) @(posedge pix_clk);
+  endtask
+
+  // resets, asserted and released away from both clocks' rising edges
+
+  real pixel_reset_time;
+  real met_reset_time;
+
+  task automatic align_to_pixel_clock();
+    @(posedge pix_clk);
+    #(0.25 * pix_period_ns);
+    if (edge_distance(MET_PHASE_NS, MET_PERIOD_NS) < 1.0) #(1.5);
+  endtask
+
+  function automatic void start_pixel_reset();
+    pix_rst_n = 0;
+    pixel_reset_time = $realtime;
+    pixel_queue.delete();
+    for (int index = 0; index < 64; index++) push_beat(chance(50), chance(20), random_word(), 0);
+  endfunction
+
+  // The two edges after the release still see the reset, so both carry a stripe
+  // start that must be ignored. The caller queues the real start right after.
+  task automatic end_pixel_reset(int cycles);
+    #(pixel_reset_time + cycles * pix_period_ns - $realtime);
+    pix_rst_n = 1;
+    pixel_queue.delete();
+    push_beat(1, 0, random_word(), 0);
+    push_beat(1, 0, random_word(), 0);
+  endtask
+
+  task automatic pixel_reset(int cycles);
+    align_to_pixel_clock();
+    start_pixel_reset();
+    end_pixel_reset(cycles);
+  endtask
+
+  task automatic start_met_reset();
+    @(posedge met_clk);
+    #(4.0);
+    if (edge_distance(pix_period_ns / 2.0, pix_period_ns) < 0.5) #(1.0);
+    met_rst_n = 0;
+    met_reset_time = $realtime;
+    met_abort();
+    wait_met_reset_acting();
+  endtask
+
+  // Words taken in the first edges after the fall are lost, so a packet for after
+  // the reset is queued only once met_tready has gone low.
+  task automatic wait_met_reset_acting();
+    repeat (3) @(posedge met_clk);
+  endtask
+
+  task automatic end_met_reset(real length_ns);
+    #(met_reset_time + length_ns - $realtime);
+    met_rst_n = 1;
+  endtask
+
+  task automatic power_up();
+    pix_rst_n = 0;
+    met_rst_n = 0;
+    wait_cycles(24);
+    align_to_pixel_clock();
+    pix_rst_n = 1;
+    met_rst_n = 1;
+    wait_cycles(8);
+    model.enable_checks();
+  endtask
+
+  // A minimum-length pulse on both resets together. A new set for the bank
+  // given goes out while the metrology reset is held, unless the bank is negative.
+  task automatic both_resets(int restart_rows, int set_bank);
+    align_to_pixel_clock();
+    start_pixel_reset();
+    met_rst_n = 0;
+    met_reset_time = $realtime;
+    met_abort();
+    fork
+      begin
+        end_pixel_reset(8);
+        if (restart_rows != 0) push_stripe(restart_rows);
+      end
+      begin
+        if (set_bank >= 0) begin
+          wait_met_reset_acting();
+          send_random_set(TILE_SMOOTH, set_bank);
+        end
+        end_met_reset(8 * MET_PERIOD_NS);
+      end
+    join
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int stripe_count = 3;
+    stripe_record first;
+    real rate;
+    watchdog_cycles = 20000;
+    met_gap_percent = 10;
+    power_up();
+    send_kernels(0, 64);
+    send_random_set(TILE_SPREAD, 0);
+    wait_settled();
+
+    // back to back, the next start in the first cycle after the flush
+    for (int stripe = 0; stripe < stripe_count; stripe++) begin
+      push_stripe(4);
+      if (stripe < stripe_count - 1) push_idle(FLUSH_BEATS);
+    end
+
+    // each stripe's set goes out once the stripe has started, kernels first
+    for (int stripe = 1; stripe < stripe_count; stripe++) begin
+      wait_mark(stripe);
+      send_kernels((stripe % 4) * 64, 64);
+      send_random_set(TILE_SPREAD, stripe % 4);
+    end
+    wait_quiet();
+
+    first = model.stripes[0];
+    rate = 1000.0 * first.rows * ROW_PIXELS / (first.last_output_ns - first.first_output_ns + pix_period_ns);
+    $display("FIGURE mpixel_per_s %0.2f", rate);
+  endtask
+
+  task automatic test_random();
+    int rows[8] = '{2, 1, 5, 4, 1, 3, 6, 2};
+    int shapes[8] = '{TILE_SPREAD, TILE_STEEP, TILE_SMOOTH, TILE_SPREAD, TILE_EXTREME, TILE_STEEP, TILE_SPREAD, TILE_SMOOTH};
+    int gaps[8] = '{10, 0, 30, 0, 5, 20, 3, 50};
+    watchdog_cycles = 60000;
+    met_gap_percent = 30;
+    idle_noise = 1;
+    power_up();
+    for (int bank = 0; bank < 4; bank++) send_kernels(bank * 64, 64);
+
+    for (int stripe = 0; stripe < 8; stripe++) begin
+      if (stripe == 0 || chance(80)) begin
+        if (stripe != 0 && chance(40)) send_kernels(random_range(0, 3) * 64, 64);
+        send_random_set(shapes[stripe], random_range(0, 3));
+      end
+      wait_settled();
+      push_idle(random_range(0, 40));
+
+      // rows of one fixed period, where the latency is exact
+      if (stripe == 3) begin
+        int idle = random_range(20, 60);
+        model.next_row_period = BEATS + idle;
+        push_stripe(rows[stripe], 0, idle, 0, DATA_RANDOM);
+      end else begin
+        push_stripe(rows[stripe], gaps[stripe], 40, 1, (stripe == 6) ? DATA_EXTREME : ((stripe == 2) ? DATA_RAMP : DATA_RANDOM));
+      end
+      wait_quiet();
+    end
+
+    $display("classes covered: %0d of 64", model.classes_covered());
+    if (model.classes_covered() != 64) model.bench_fail("random stripes left focus classes unused");
+  endtask
+
+  task automatic test_stripes();
+    watchdog_cycles = 20000;
+    met_gap_percent = 10;
+    power_up();
+    for (int bank = 0; bank < 4; bank++) send_kernels(bank * 64, 64);
+    make_tile(TILE_EDGE);
+    send_set(0, 4096, 20000, 2);
+    wait_settled();
+
+    // stripes of one, two and three rows at the shortest legal distance
+    push_stripe(1);
+    push_idle(FLUSH_BEATS);
+    push_stripe(2);
+    push_idle(FLUSH_BEATS);
+    push_stripe(3);
+    push_idle(600);
+
+    // rows followed by idle cycles, then gaps anywhere
+    push_stripe(3, 0, 17);
+    push_idle(520);
+    push_stripe(2, 30);
+    wait_quiet();
+  endtask
+
+  task automatic test_sets();
+    int baseline;
+    int waiting;
+    watchdog_cycles = 20000;
+    met_gap_percent = 10;
+    power_up();
+    send_kernels(0, 64);
+    send_kernels(64, 64);
+    send_random_set(TILE_SPREAD, 0);
+    wait_settled();
+
+    for (int stripe = 0; stripe < 5; stripe++) begin
+      push_stripe(4);
+      if (stripe < 4) push_idle(FLUSH_BEATS);
+    end
+
+    // a kernel reload sent during the output of stripe 1 holds up the tile
+    // behind it, so stripe 2 starts with no complete set
+    wait_mark(1);
+    wait_cycles(600);
+    send_kernels(128, 64);
+    send_random_set(TILE_SMOOTH, 2);
+
+    // two sets during stripe 3: the second waits in the FIFO for the swap
+    wait_mark(3);
+    send_random_set(TILE_SPREAD, 1);
+    baseline = model.command_count() + 3 + BEATS;
+    send_random_set(TILE_STEEP, 0);
+    wait_cycles(1400);
+    waiting = model.command_count() - baseline;
+    $display("commands waiting for the swap: %0d, met_tready %0d", waiting, met_tready);
+    if (waiting < 8 || waiting > 10 || met_tready)
+      model.fail($sformatf("a waiting set took %0d commands with met_tready %0d, expected 8 to 10 and low",
+                           waiting, met_tready));
+    wait_quiet();
+  endtask
+
+  task automatic test_protocol();
+    watchdog_cycles = 30000;
+    met_gap_percent = 20;
+    idle_noise = 1;
+    power_up();
+
+    // one kernel packet longer than its capacity loads every bank
+    push_word(header(KERNEL, 0, 600), 0);
+    for (int pair = 0; pair < BEATS; pair++) push_kernel_pair(random_kernel(), 0);
+    for (int index = 0; index < 88; index++) push_word(random_word(), index == 87);
+
+    // extra words, pairs cut by the length and by met_tlast, and a wrap
+    push_word(header(KERNEL, 10, 4), 0);
+    for (int index = 0; index < 10; index++) push_word(random_word(), index == 9);
+    push_word(header(KERNEL, 127, 3), 0);
+    push_kernel_pair(random_kernel(), 0);
+    push_word(random_word(), 0);
+    push_word(random_word(), 1);
+    push_word(header(KERNEL, 129, 10), 0);
+    push_kernel_pair(random_kernel(), 0);
+    push_word(random_word(), 1);
+    push_word(header(KERNEL, 254, 8), 0);
+    for (int pair = 0; pair < 4; pair++) push_kernel_pair(random_kernel(), pair == 3);
+
+    // packets of unknown type, empty packets, and a kernel packet of length 0
+    push_word(header(8'h00, 3, 5), 0);
+    for (int index = 0; index < 5; index++) push_word(random_word(), index == 4);
+    push_word(header(8'h06, 0, 3), 0);
+    for (int index = 0; index < 3; index++) push_word(random_word(), index == 2);
+    push_word(header(8'hff, 0, 100), 1);
+    push_word(header(8'h80, 0, 2), 0);
+    push_kernel_pair(random_kernel(), 1);
+    push_word(header(KERNEL, 40, 20), 1);
+    push_word(header(FOCAL, 0, 1), 1);
+    push_word(header(KERNEL, 41, 0), 0);
+    push_kernel_pair(random_kernel(), 1);
+
+    // configuration with extra words, an empty SCALE, and a tile over its capacity
+    push_word(header(FOCAL, 0, 3), 0);
+    push_word(with_noise(random_range(-200, 200), 16), 0);
+    push_word(random_word(), 0);
+    push_word(random_word(), 1);
+    push_word(header(SCALE, 0, 0), 0);
+    push_word(random_word(), 1);
+    push_word(header(SCALE, 0, 1), 0);
+    push_word({16'(random_range(0, 30000)), 16'(random_range(30, 80))}, 0);
+    push_word(random_word(), 1);
+    send_bank(0);
+    make_tile(TILE_SPREAD);
+    send_tile(300, 300);
+    wait_settled();
+
+    // eos in mid-row and sos in mid-stripe, then starts lost in the flush
+    push_stripe(2, 0, 0, 0, DATA_RANDOM, 1, 100, BEATS + 7);
+    push_idle(199);
+    push_stripe(1, 0, 0, 0, DATA_RANDOM, 0);
+    push_idle(FLUSH_BEATS - 1 - 199 - BEATS);
+    push_beat(1, 0, random_word(), 0);
+
+    // the first legal start, with no new set
+    push_stripe(1);
+    wait_quiet();
+
+    // a tile cut short leaves the set incomplete
+    send_focal(random_range(-200, 200));
+    send_bank(2);
+    make_tile(TILE_SMOOTH);
+    send_tile(100, BEATS);
+    wait_settled();
+    push_stripe(1, 10);
+    wait_quiet();
+
+    // a whole tile completes the set, with the pending registers kept
+    send_tile();
+    wait_settled();
+    push_stripe(2, 10);
+    wait_quiet();
+  endtask
+
+  task automatic test_pixel_reset();
+    watchdog_cycles = 20000;
+    met_gap_percent = 10;
+    idle_noise = 1;
+    power_up();
+    send_kernels(0, 64);
+    send_random_set(TILE_SPREAD, 0);
+    wait_settled();
+    push_stripe(4);
+
+    // during a kernel reload, early in the stripe
+    wait_mark(1);
+    send_kernels(64, 64);
+    send_random_set(TILE_SMOOTH, 1);
+    wait_cycles(120);
+    pixel_reset(20);
+    push_stripe(4);
+
+    // during the tile, with output flowing; the set is not complete yet
+    wait_mark(2);
+    wait_cycles(450);
+    pixel_reset(12);
+    push_stripe(4);
+    push_idle(FLUSH_BEATS);
+
+    // every command of the set has landed
+    push_stripe(2);
+    wait_quiet();
+  endtask
+
+  task automatic test_met_reset();
+    watchdog_cycles = 20000;
+    met_gap_percent = 10;
+    power_up();
+    send_kernels(0, 64);
+    send_kernels(64, 64);
+    send_random_set(TILE_SPREAD, 1);
+    wait_settled();
+    push_stripe(6);
+
+    // in mid-tile, while the stripe's output flows on to class 0
+    wait_mark(1);
+    send_kernels(128, 64);
+    send_random_set(TILE_SMOOTH, 2);
+    wait_cycles(700);
+    start_met_reset();
+    send_random_set(TILE_SPREAD, 2);
+    end_met_reset(20 * MET_PERIOD_NS);
+    wait_quiet();
+    wait_settled();
+    push_stripe(2);
+
+    // in mid-kernel-packet, then the whole reload again
+    wait_mark(2);
+    send_kernels(192, 64);
+    wait_cycles(100);
+    start_met_reset();
+    send_kernels(192, 64);
+    send_random_set(TILE_STEEP, 3);
+    end_met_reset(8 * MET_PERIOD_NS);
+    wait_quiet();
+    wait_settled();
+    push_stripe(2);
+    wait_quiet();
+  endtask
+
+  task automatic test_min_reset();
+    watchdog_cycles = 20000;
+    met_gap_percent = 20;
+    idle_noise = 1;
+
+    // the design runs from its random start state baseline the first reset
+    for (int index = 0; index < 40; index++) begin
+      if (chance(50)) push_beat(chance(10), chance(10), random_word(), 0);
+      else push_idle(1);
+      push_word(random_word(), chance(30));
+    end
+    wait_cycles(40);
+
+    // power-up, with the first packet offered while the reset is held
+    align_to_pixel_clock();
+    start_pixel_reset();
+    met_rst_n = 0;
+    met_reset_time = $realtime;
+    met_abort();
+    fork
+      begin
+        end_pixel_reset(8);
+        pixel_queue.delete();
+      end
+      begin
+        wait_met_reset_acting();
+        send_kernels(0, 64);
+        send_kernels(64, 64);
+        send_random_set(TILE_SPREAD, 1);
+        end_met_reset(8 * MET_PERIOD_NS);
+      end
+    join
+    wait_cycles(4);
+    model.enable_checks();
+    wait_settled();
+    push_stripe(2);
+
+    // pixel reset alone
+    wait_mark(1);
+    wait_cycles(300);
+    pixel_reset(8);
+    push_stripe(2);
+
+    // metrology reset alone, in mid-kernel-packet
+    wait_mark(2);
+    wait_cycles(200);
+    send_kernels(128, 64);
+    wait_cycles(100);
+    start_met_reset();
+    send_kernels(128, 64);
+    send_random_set(TILE_STEEP, 2);
+    end_met_reset(8 * MET_PERIOD_NS);
+    wait_quiet();
+    wait_settled();
+    push_stripe(2);
+
+    // both together, in mid-tile and mid-stripe
+    wait_mark(3);
+    wait_cycles(100);
+    send_random_set(TILE_SMOOTH, 0);
+    wait_cycles(500);
+    both_resets(2, 0);
+    wait_quiet();
+    wait_settled();
+    push_stripe(2);
+    wait_quiet();
+  endtask
+
+  // The reset is asserted at each pixel cycle of a kernel word's way into the
+  // pixel side. The word may land or be lost, and the stream must go on intact.
+  task automatic test_sweep();
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    longint taken;
+    int newer_before;
+    string outcome;
+    watchdog_cycles = 40000;
+    met_gap_percent = 0;
+    power_up();
+
+    for (int offset = -4; offset <= 20; offset++) begin
+      old_word = plain_kernel(256, random_range(-8, 8));
+      new_word = plain_kernel(random_range(0, 64), 48);
+      send_kernel_word(0, old_word);
+      wait_settled();
+
+      // words go one per edge, so the last is taken two periods after the header
+      taken = met_words_taken;
+      send_kernel_word(0, new_word);
+      while (met_words_taken < taken + 1) @(met_words_taken);
+      #(2 * MET_PERIOD_NS + offset * pix_period_ns + 0.4);
+      met_rst_n = 0;
+      met_abort();
+      #(8 * MET_PERIOD_NS);
+      met_rst_n = 1;
+
+      wait_cycles(30);
+      newer_before = model.newer_word_matches;
+      push_stripe(1);
+      wait_quiet();
+      outcome = (model.newer_word_matches != newer_before) ? "landed" : "lost";
+      $display("reset at %0d pixel cycles from the last word: %s", offset, outcome);
+    end
+
+    // the stream carries a whole set after the last reset
+    for (int bank = 0; bank < 4; bank++) send_kernels(bank * 64, 64);
+    send_random_set(TILE_SPREAD, 3);
+    wait_settled();
+    push_stripe(2, 10);
+    wait_quiet();
+  endtask
+
+  // run control
+
+  task automatic finish_run();
+    int failed_stripes = 0;
+    wait_quiet();
+    wait_met_drained();
+    wait_cycles(CHECK_LAG + 8);
+    foreach (model.stripes[index]) begin
+      stripe_record stripe = model.stripes[index];
+      string note = "";
+      if (stripe.aborted) note = "cut by a pixel reset, ";
+      if (!stripe.aborted && stripe.rows != 0 && stripe.beats_seen != stripe.rows * BEATS) begin
+        model.fail($sformatf("stripe %0d gave %0d output beats for %0d rows",
+                             stripe.number, stripe.beats_seen, stripe.rows));
+        failed_stripes++;
+      end
+      $display("stripe %0d: %0d rows, %s%0d beats checked, focal %0d scale %0d row step %0d kernel bank %0d, latency up to %0d",
+               stripe.number, stripe.rows, note, stripe.beats_seen,
+               stripe.set.focal, stripe.set.scale, stripe.set.row_step, stripe.set.kernel_bank, stripe.max_latency);
+    end
+    $display("%0d output beats checked, %0d of them against either set after a metrology reset",
+             model.beats_checked, model.either_beats);
+    if (model.beats_checked == 0) model.bench_fail("no output beat was checked");
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    pix_clk = 0;
+    met_clk = 0;
+    pix_in_valid = 0;
+    pix_in_sos = 0;
+    pix_in_eos = 0;
+    pix_in_data = '0;
+    met_tvalid = 0;
+    met_tdata = '0;
+    met_tlast = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    met_taken = 0;
+    met_words_taken = 0;
+    met_presenting = 0;
+    met_abort_request = 0;
+    met_current = '0;
+    met_gap_percent = 0;
+    idle_noise = 0;
+    marks_driven = 0;
+    pixel_queue.delete();
+    met_queue.delete();
+    pixel_reset_time = 0.0;
+    met_reset_time = 0.0;
+    watchdog_cycles = 100000;
+
+    pix_period_ns = 7.142;
+    void'($value$plusargs("period_ns=%f", pix_period_ns));
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0001_0000_01b3);
+    for (int index = 0; index < 8; index++) void'(random_word());
+
+    // a random start runs the design baseline any reset
+    pix_rst_n = (test_name == "minreset");
+    met_rst_n = (test_name == "minreset");
+
+    model = new();
+    start_clocks();
+    fork
+      begin
+        wait_cycles(1);
+        while (model.cycle < watchdog_cycles && model.errors < 20) @(posedge pix_clk);
+        if (model.errors < 20) $error("watchdog: test %s still running after %0d pixel cycles", test_name, watchdog_cycles);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    $display("test %s, seed %0d, pix_clk period %0.3f ns", test_name, seed, pix_period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "stripes": test_stripes();
+      "sets": test_sets();
+      "protocol": test_protocol();
+      "pixreset": test_pixel_reset();
+      "metreset": test_met_reset();
+      "minreset": test_min_reset();
+      "sweep": test_sweep();
+      default: model.bench_fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
