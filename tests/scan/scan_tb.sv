@@ -76,6 +76,9 @@ module scan_tb;
 
   int mismatches [CHAIN_COUNT];
   int checked [CHAIN_COUNT];
+  int capture_unknowns = 0;
+  int seeded_unknowns = 0;
+  int seeded_flops = 0;
   int reported = 0;
 
   initial begin
@@ -83,7 +86,6 @@ module scan_tb;
     int failed_chains;
     if ($value$plusargs("seed=%s", seed_text)) random_state ^= 64'(seed_text.atoi()) << 20;
     failed_chains = 0;
-    clear_memories();
     plan_streams();
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
@@ -124,12 +126,8 @@ module scan_tb;
   // Capture with every synchronizer flop unknown. In scan mode the bypass
   // must keep its contents off the logic, so after one capture edge with the
   // reset pins high only the second stages, which capture the first, may be
-  // unknown. The memories are cleared first, because their contents are not
-  // reset and would otherwise show as unknowns too.
-  int capture_unknowns = 0;
-  int seeded_unknowns = 0;
-  int seeded_flops = 0;
-
+  // unknown. The memories are cleared just before the capture edge, because
+  // they are written while the unknowns pass down the chains in the load.
   task automatic capture();
     logic load [CHAIN_COUNT][LONGEST_CHAIN];
     bit second [CHAIN_COUNT][LONGEST_CHAIN + 1];
@@ -149,6 +147,7 @@ module scan_tb;
       #(SHIFT_PERIOD_NS);
     end
 
+    clear_memories();
     scan_en = 1'b0;
     scan_in = '0;
     #(SHIFT_PERIOD_NS);

@@ -255,7 +255,7 @@ foreach field {chain position inverts second} column {0 1 2 4} type {int int bit
     puts $include "localparam $type HOLD_[string toupper $field] \[HOLD_COUNT\] = '{[join $values {, }]};"
 }
 
-# Memories start at zero in the capture test, so that an unknown there can
+# Memories are cleared before the capture test, so that an unknown there can
 # only come from the synchronizer flops
 proc escaped {name} {
     if {[regexp {^[A-Za-z_][\w$]*$} $name]} { return $name }
