@@ -27,9 +27,10 @@ R4     A second tile arriving during a long stripe overwrites the      serious  
 R5     A pixel reset alone empties the FIFO, losing commands; an       serious   ``pix_rst_n`` resets the pixel datapath only. Every reset acts    ``reset_pix``: pixel reset during a kernel
        asynchronous reset can move an SRAM enable inside its hold                synchronously, so SRAM enables only change at clock edges.        reload and a tile, then every command has
        window.                                                                                                                                     landed
-R6     In scan mode only each domain's own reset synchronizer was      serious   Every reset synchronizer, the cross-domain copy included, is      scan-shift simulation of the final netlist
-       bypassed, so a 0 shifting through the cross-domain copy                   bypassed in ``scan_mode``.                                        through all eight chains (not built yet)
-       clears flops while they shift.
+R6     In scan mode only each domain's own reset synchronizer was      serious   Every reset synchronizer, the cross-domain copy included, is      ``make scan-shift``: all eight chains
+       bypassed, so a 0 shifting through the cross-domain copy                   bypassed in ``scan_mode``.                                        shifted, then a capture with unknown
+       clears flops while they shift.                                                                                                              synchronizer flops, which a missing
+                                                                                                                                                   bypass turns into unknown flops
 R7     Re-registering the metrology handshake in the ECO overflows     serious   The ECO only rebuffers. Revision A's metrology ports are timed    revision A timing against 8.0 ns (the
        the FIFO, and the frozen tree has no met_clk leaf near the                against 8.0 ns.                                                   base SDC); revision B's bench with the
        south edge.                                                                                                                                 FIFO held full (not built yet)
