@@ -14,7 +14,7 @@ include tests/tests.mk
 ci: function flow-ci
 
 function:
-	signoff run signoff/fdc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
+	signoff run signoff/fdc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 bench:
 	signoff run signoff/fdc.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/bench
