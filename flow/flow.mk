@@ -180,16 +180,21 @@ handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
 	ls -la $(VIEWS)
 
 # Clock insertion, skew, SRAM lead and clock slew on the final layout, in
-# each mode at each corner
-CLOCK_CHECKS = $(foreach mode,func shift,$(foreach corner,slow fast,$(FDC_BUILD)/checks/clock_$(mode)_$(corner).log))
+# each mode at each corner. The four sessions run side by side.
+CLOCK_CHECK_RUNS = func_slow func_fast shift_slow shift_fast
 clock-check: $(VIEWS)/fdc_slow.spef $(VIEWS)/fdc_fast.spef
 	mkdir -p $(FDC_BUILD)/checks
-	status=0; for mode in func shift; do for corner in slow fast; do \
-	    FLOW_DEF=$(FINAL_DEF) FLOW_SPEF=$(VIEWS)/fdc_$$corner.spef FLOW_MODE=$$mode FLOW_CORNER=$$corner \
-	        $(LAYOUT_CHECK) flow/checks/clock_tree.tcl > $(FDC_BUILD)/checks/clock_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(clock|macro|slew)' $(FDC_BUILD)/checks/clock_$${mode}_$$corner.log | grep -vE ' ok$$| ok, outside' ; \
-	    grep '^clock check' $(FDC_BUILD)/checks/clock_$${mode}_$$corner.log || status=1; \
-	done; done; exit $$status
+	for run in $(CLOCK_CHECK_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    { FLOW_DEF=$(FINAL_DEF) FLOW_SPEF=$(VIEWS)/fdc_$$corner.spef FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	        $(LAYOUT_CHECK) flow/checks/clock_tree.tcl > $(FDC_BUILD)/checks/clock_$$run.log 2>&1; \
+	        echo $$? > $(FDC_BUILD)/checks/clock_$$run.status; } & \
+	done; wait
+	status=0; for run in $(CLOCK_CHECK_RUNS); do \
+	    grep -E '^clock: .*insertion|FAIL' $(FDC_BUILD)/checks/clock_$$run.log; \
+	    grep '^clock check' $(FDC_BUILD)/checks/clock_$$run.log || status=1; \
+	    test "$$(cat $(FDC_BUILD)/checks/clock_$$run.status)" = 0 || status=1; \
+	done; exit $$status
 
 # The same check with limits it can't meet must fail
 clock-check-fails: $(VIEWS)/fdc_slow.spef

@@ -41,6 +41,8 @@ set pin_pitch_max 4.8
 set side_pin_pitch 3.78
 set macro_halo 10.0
 set macro_spacing 0.42
+set spine_channel_density 50
+set spine_channel_reach 0.0
 set kernel_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set line_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set height_master RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -50,7 +52,7 @@ set signal_layers Metal1-Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_x_pitch 0.48
 set track_y_pitch 0.42
-set layer_adjustment {Metal1 0.3 Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.15}
+set layer_adjustment {Metal1 0.3 Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15}
 
 # Power grid
 set rail_width 0.44
@@ -81,11 +83,11 @@ set clock_insertion_max 3.0
 set clock_skew_max 0.6
 set macro_lead_preferred {0.2 0.4}
 set clock_leaf_fanout 8
-set clock_tree_skew 0.08
+set clock_tree_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set macro_lead_target 0.3
-set clock_small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set macro_lead_target 0.25
 set clock_macro_driver sg13g2_buf_8
+set clock_macro_driver_delay 0.15
 
 # Repair
 set setup_margin_placed 0.1

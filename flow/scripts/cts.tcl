@@ -11,11 +11,17 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -max_skew $clock_tree_skew \
     -buf_list $clock_buffers -apply_ndr none
 
+# Branches behind the clock gates come out late, so the tree is evened out
+# by skew alone before the SRAM clock pins are moved.
+repair_clock_tree -max_skew $clock_tree_skew -no_timing -judge_by skew -rounds 3
+
 # SRAM clock pins ahead of their registers
 # The builder balances the SRAM clock pins with the registers. Their inputs
-# need up to 1.16 ns of hold at the slow corner, so each macro clock pin is
-# moved up the tree to the net with room whose arrival comes nearest to
-# macro_lead_target before the earliest register launching into the macro.
+# need up to 1.16 ns of hold at the slow corner, so each macro gets a clock
+# buffer of its own, fed from the net up the tree with room whose arrival,
+# with the buffer's own delay, comes nearest to macro_lead_target before the
+# earliest register launching into the macro. The buffer stands beside that
+# net's driver, so the long wire to the macro loads no register's branch.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -60,57 +66,69 @@ set macros [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set inst
 }]
+set macro_buffer_master [[ord::get_db] findMaster $clock_macro_driver]
+set macro_buffers 0
 foreach inst $macros {
+    set clock_iterms [lmap iterm [$inst getITerms] {
+        if {![string match {[AB]_CLK} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set iterm
+    }]
     set earliest [earliest_launch $inst]
-    foreach iterm [$inst getITerms] {
-        if {![string match {[AB]_CLK} [[$iterm getMTerm] getName]]} continue
-        set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-        set leaf [$iterm getNet]
-        if {$leaf eq "NULL" || $earliest eq ""} continue
-        set target [expr {$earliest - $macro_lead_target}]
+    if {![llength $clock_iterms] || $earliest eq ""} continue
+    set first_pin [$inst getName]/[[[lindex $clock_iterms 0] getMTerm] getName]
+    set target [expr {$earliest - $macro_lead_target - $clock_macro_driver_delay}]
 
-        # Candidates: the leaf and every ancestor net with room, by arrival
-        set chosen $leaf
-        set best [expr {abs([clock_arrival [get_pins $pin_name]] - $target)}]
-        set net $leaf
-        set levels 0
-        set moved_levels 0
-        while {1} {
-            set buffer [driver_of $net]
-            if {$buffer eq "NULL" || [$buffer findITerm A] eq "NULL"} break
-            set net [[$buffer findITerm A] getNet]
-            incr levels
-            if {[loads_of $net] >= $clock_leaf_fanout} continue
-            set arrival [clock_arrival [get_pins [$buffer getName]/A]]
-            if {$arrival eq ""} break
-            if {abs($arrival - $target) < $best} {
-                set chosen $net
-                set best [expr {abs($arrival - $target)}]
-                set moved_levels $levels
-            }
-            if {$arrival < $target} break
+    # Ancestor nets with room, from the leaf up, until one arrives early enough
+    set chosen NULL
+    set best ""
+    set net [[lindex $clock_iterms 0] getNet]
+    set levels 0
+    while {1} {
+        set buffer [driver_of $net]
+        if {$buffer eq "NULL" || [$buffer findITerm A] eq "NULL"} break
+        set net [[$buffer findITerm A] getNet]
+        incr levels
+        if {[loads_of $net] >= $clock_leaf_fanout} continue
+        set arrival [clock_arrival [get_pins [$buffer getName]/A]]
+        if {$arrival eq ""} break
+        if {$best eq "" || abs($arrival - $target) < $best} {
+            set chosen $net
+            set chosen_levels $levels
+            set best [expr {abs($arrival - $target)}]
         }
-
-        # The new load is a long wire, so the net's driver is sized up to
-        # keep the registers behind it on time.
-        if {$chosen ne $leaf} {
-            set buffer [driver_of $leaf]
-            $iterm disconnect
-            $iterm connect $chosen
-            if {[loads_of $leaf] == 0} {
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $leaf
-            }
-            set driver [driver_of $chosen]
-            if {$driver ne "NULL" && [[$driver getMaster] getName] in $clock_small_buffers} {
-                $driver swapMaster [[ord::get_db] findMaster $clock_macro_driver]
-            }
-        }
-        estimate_parasitics -placement
-        puts [format "cts: %s moved up %d levels to %s, arrives %.3f ns, registers from %.3f ns" \
-            $pin_name $moved_levels [$chosen getName] [clock_arrival [get_pins $pin_name]] $earliest]
+        if {$arrival < $target} break
     }
+    if {$chosen eq "NULL"} {
+        puts "cts: [$inst getName] keeps its leaf, no net up the tree has room"
+        continue
+    }
+
+    # Own buffer beside the chosen net's driver
+    set driver [driver_of $chosen]
+    set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$macro_buffers"]
+    incr macro_buffers
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $chosen
+    [$buffer findITerm X] connect $macro_net
+    foreach iterm $clock_iterms {
+        set leaf [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $macro_net
+        if {[loads_of $leaf] == 0} {
+            set leaf_buffer [driver_of $leaf]
+            odb::dbInst_destroy $leaf_buffer
+            odb::dbNet_destroy $leaf
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %s on its own buffer from %s, %d levels up, arrives %.3f ns, registers from %.3f ns" \
+        [$inst getName] [$chosen getName] $chosen_levels [clock_arrival [get_pins $first_pin]] $earliest]
 }
+global_connect
 detailed_placement
 
 # Port budgets follow the built tree

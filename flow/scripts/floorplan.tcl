@@ -150,6 +150,13 @@ set gap_x1 [expr {$core_margin_x + $gap_east}]
 blockage $gap_x0 $core_margin_y $gap_x1 [expr {$core_margin_y + $kernel_height + $macro_halo}]
 blockage $gap_x0 [expr {$core_margin_y + $row_north - $macro_halo}] $gap_x1 [expr {$core_margin_y + $core_height}]
 
+# The spine channel carries the buses between the bands across the spine, and
+# its cells are held to a lower density so that those routes fit.
+set channel [odb::dbBlockage_create $block \
+    [expr {round($gap_x0 * $dbu)}] [expr {round(($core_margin_y + $spine_middle - $line_height - $spine_channel_reach) * $dbu)}] \
+    [expr {round($gap_x1 * $dbu)}] [expr {round(($core_margin_y + $spine_middle + $line_height + $spine_channel_reach) * $dbu)}]]
+$channel setMaxDensity $spine_channel_density
+
 # Pins from the pin-order file
 proc port_bits {name} {
     set bits {}
