@@ -418,9 +418,9 @@ package fdc_model_pkg;
         events[$].rise = cycle;
       met_pin_before_pixel = met_pin;
 
-      // pixel reset acts from the third edge that sees the pin low
+      // pixel reset acts from the second edge that sees the pin low
       if (!pixel_pin && pixel_pin_before) begin
-        pixel_reset_from = cycle + 2;
+        pixel_reset_from = cycle + 1;
         pixel_reset_until = NEVER;
       end
       if (pixel_pin && !pixel_pin_before && pixel_seen_low)
@@ -830,15 +830,16 @@ package fdc_model_pkg;
       if (!reset_pin) met_seen_low = 1;
       met_pin_before = reset_pin;
 
-      // the decoder is reset from the third edge after the fall to the third after the rise
-      decoder_in_reset = (met_edge >= met_fall_edge + 2 && met_edge < met_rise_edge + 2);
-      if (met_edge == met_fall_edge + 2) reset_decoder();
+      // the decoder is reset from the second edge after the fall to the third after the rise
+      decoder_in_reset = (met_edge >= met_fall_edge + 1 && met_edge < met_rise_edge + 2);
+      if (met_edge == met_fall_edge + 1) reset_decoder();
 
+      // met_tready may still be high at the second edge, and must be at the third after the rise
       if (met_checks) begin
-        if (met_edge >= met_fall_edge + 3 && met_edge <= met_rise_edge + 1 && ready)
+        if (met_edge >= met_fall_edge + 2 && met_edge <= met_rise_edge + 1 && ready)
           fail($sformatf("metrology edge %0d: met_tready high while the command path is in reset", met_edge));
-        if (met_edge == met_rise_edge + 6 && !ready)
-          fail($sformatf("metrology edge %0d: met_tready still low six edges after the reset was released", met_edge));
+        if (met_edge == met_rise_edge + 2 && !ready)
+          fail($sformatf("metrology edge %0d: met_tready low at the third edge after the reset was released", met_edge));
         if (next_command[1] == commands.size() && !decoder_in_reset && met_edge > met_rise_edge + 6)
           quiet_edges++;
         else
