@@ -707,7 +707,7 @@ module fdc_tb;
 
     // during the tile, with output flowing; the set is not complete yet
     wait_mark(2);
-    wait_cycles(450);
+    wait_cycles(600);
     pixel_reset(12);
     push_stripe(4);
     push_idle(FLUSH_BEATS);
