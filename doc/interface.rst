@@ -300,10 +300,12 @@ flip-flops of its own clock, so that no register and no SRAM enable changes
 between clock edges.
 
 ``pix_rst_n`` resets the pixel datapath alone: the stripe state (to idle), the
-line buffers' pointers, the window, the classifier and the lanes. From the
-second ``pix_clk`` edge after the pin falls (the third where the fall lands
-inside the synchronizer's setup window) until it rises again, no beat is
-accepted and ``pix_out_valid`` is low. Output beats in flight are lost. The
+line buffers' pointers, the window, the classifier and the lanes. Counting
+``pix_clk`` edges from the fall of the pin, the beat sampled at the second
+edge is the last one that can be taken in, and it is lost with the rest. From
+the third edge on, ``pix_out_valid`` is low and no beat is accepted, until
+the pin rises. Where the fall lands inside the synchronizer's setup window,
+each of these happens one edge later. Output beats in flight are lost. The
 command path runs on: no metrology command is lost, tiles and configuration
 are written, and kernel writes find free cycles. After the pin rises, the
 beat on the pins at the third ``pix_clk`` edge is the first that is accepted
