@@ -54,17 +54,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=stripes",
-      "+test=sets",
-      "+test=protocol",
-      "+test=pixreset",
-      "+test=metreset",
-      "+test=minreset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=sweep"
+      "+test=workload +verilator+error+limit+100",
+      "+test=random +seed=1 +verilator+error+limit+100",
+      "+test=random +seed=2 +verilator+error+limit+100",
+      "+test=stripes +verilator+error+limit+100",
+      "+test=sets +verilator+error+limit+100",
+      "+test=protocol +verilator+error+limit+100",
+      "+test=pixreset +verilator+error+limit+100",
+      "+test=metreset +verilator+error+limit+100",
+      "+test=minreset +seed=1 +verilator+rand+reset+2 +verilator+seed+11 +verilator+error+limit+100",
+      "+test=minreset +seed=2 +verilator+rand+reset+2 +verilator+seed+12 +verilator+error+limit+100",
+      "+test=sweep +verilator+error+limit+100"
     ]
   },
   "spec": "doc/interface.rst",
