@@ -43,3 +43,15 @@ set_input_delay {*}$metrology_clock -max 8.0 $metrology_inputs
 set_input_delay {*}$metrology_clock -min 0.0 $metrology_inputs
 set_output_delay {*}$metrology_clock -max 8.0 $metrology_outputs
 set_output_delay {*}$metrology_clock -min 0.0 $metrology_outputs
+
+# Reset bypass into the other domain
+# With scan_mode high, met_rst_n also reaches the pixel-clocked command path
+# through the bypass of its cross-domain synchronizer, so the pin is timed
+# against pix_clk as well.
+set_input_delay {*}$pixel_clock -max 8.0 -add_delay [get_ports met_rst_n]
+set_input_delay {*}$pixel_clock -min 0.0 -add_delay [get_ports met_rst_n]
+# Each copy of the input times the registers of its own clock. Across, it
+# would fall under the 7 ns crossing bound, which is meant for the FIFO's pointers.
+set_false_path -from [get_clocks met_clk] -through [get_ports met_rst_n] -to [get_clocks pix_clk]
+# Same reason for the pix_clk copy against the metrology registers and met_tready.
+set_false_path -from [get_clocks pix_clk] -through [get_ports met_rst_n] -to [get_clocks met_clk]
