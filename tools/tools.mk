@@ -1,7 +1,8 @@
 # Tool commands of the flow, included by flow/flow.mk
 
 SYNTHESIZE = gatesyn tools/synth.tcl
-LAYOUT = laypnr -threads 8 -exit
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT = FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) laypnr -threads 8 -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 LAYOUT_CHECK = openroad -exit -no_init
 SIGNOFF = signoff
