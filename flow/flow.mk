@@ -21,7 +21,7 @@ space := $(empty) $(empty)
 include tools/tools.mk
 
 CONSTRAINTS = flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/crossings.sdc
-LOAD = flow/settings.tcl flow/scripts/load.tcl $(CONSTRAINTS)
+LOAD = flow/settings.tcl flow/scripts/load.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS)
 REPORTS = flow/scripts/timing_reports.tcl flow/scripts/check_supply.tcl
 
 SYNTH_NETLIST = $(FDC_BUILD)/synth/fdc.v

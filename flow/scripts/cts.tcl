@@ -8,12 +8,12 @@ set block [ord::get_db_block]
 
 # Tree
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -max_skew $clock_tree_skew \
-    -buf_list $clock_buffers -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -buf_list $clock_buffers \
+    -apply_ndr none {*}$clock_tree_options
 
 # Branches behind the clock gates come out late, so the tree is evened out
 # by skew alone before the SRAM clock pins are moved.
-repair_clock_tree -max_skew $clock_tree_skew -no_timing -judge_by skew -rounds 3
+balance_clock_tree
 
 # SRAM clock pins ahead of their registers
 # The builder balances the SRAM clock pins with the registers. Their inputs

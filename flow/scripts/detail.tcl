@@ -4,9 +4,9 @@ source flow/scripts/load.tcl
 
 set out $::env(FLOW_OUTPUT_DIR)
 
-# Fanout, slew and load; scan_en is held by case analysis, so it needs -case_ports for its tree
+# Fanout, slew and load, scan_en included
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$design_repair_options
 global_connect
 
 detailed_placement

@@ -12,7 +12,7 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 
 # Repair where the routes' wires cost slack, then the touched nets again
 estimate_parasitics -global_routing
-repair_design -case_ports
+repair_design {*}$design_repair_options
 repair_timing -setup -setup_margin $setup_margin_routed
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -2,6 +2,14 @@
 
 source flow/settings.tcl
 
+# Options and steps of the router in use, where it has its own
+set design_repair_options {}
+set clock_tree_options {}
+proc balance_clock_tree {} {}
+if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
+    source $::env(FLOW_TOOL_HOOKS)
+}
+
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macro_masters {

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 
 # Slew, load and fanout of the new tree's neighbours
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$design_repair_options
 
 # Setup, then hold with a margin that outlasts routing and extraction
 repair_timing -setup -setup_margin $setup_margin_placed
