@@ -185,7 +185,6 @@ package fdc_model_pkg;
     longint due;
     bit first;
     bit last;
-    bit optional;
 
     function new(stripe_record stripe, int row, int column, longint complete);
       this.stripe = stripe;
@@ -195,7 +194,6 @@ package fdc_model_pkg;
       due = complete + OUTPUT_STAGES;
       first = (row == 0 && column == 0);
       last = (stripe.rows != 0 && row == stripe.rows - 1 && column == BEATS - 1);
-      optional = 0;
     endfunction
   endclass
 
@@ -418,9 +416,9 @@ package fdc_model_pkg;
         events[$].rise = cycle;
       met_pin_before_pixel = met_pin;
 
-      // pixel reset acts from the second edge that sees the pin low
+      // the beat at the second edge after the fall is still taken in, and the third clears
       if (!pixel_pin && pixel_pin_before) begin
-        pixel_reset_from = cycle + 1;
+        pixel_reset_from = cycle + 2;
         pixel_reset_until = NEVER;
       end
       if (pixel_pin && !pixel_pin_before && pixel_seen_low)
@@ -446,14 +444,15 @@ package fdc_model_pkg;
       state = IDLE;
       if (current != null) current.aborted = 1;
       current = null;
+
+      // The beat due at this edge was loaded into the output register at the
+      // edge before, so it still leaves, and every later one is lost.
       for (int index = expected.size() - 1; index >= 0; index--) begin
         beat_record beat = expected[index];
         if (beat.due > cycle) begin
           read_sure[beat.complete % HISTORY] = 0;
           beat.stripe.beats_dropped++;
           expected.delete(index);
-        end else if (beat.due == cycle) begin
-          beat.optional = 1;
         end
       end
     endfunction
@@ -728,10 +727,6 @@ package fdc_model_pkg;
       string place = $sformatf("stripe %0d beat (%0d, %0d) due in cycle %0d", stripe.number, beat.row, beat.column, beat.due);
 
       if (!output_valid[slot]) begin
-        if (beat.optional) begin
-          stripe.beats_dropped++;
-          return;
-        end
         fail({place, ": no output beat"});
         return;
       end

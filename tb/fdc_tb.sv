@@ -408,7 +408,10 @@ module fdc_tb;
     pix_rst_n = 0;
     pixel_reset_time = $realtime;
     pixel_queue.delete();
-    for (int index = 0; index < 64; index++) push_beat(chance(50), chance(20), random_word(), 0);
+
+    // A start taken in at the edges before the reset acts would still swap the
+    // stripe sets, so the first three beats carry none.
+    for (int index = 0; index < 64; index++) push_beat(index >= 3 && chance(50), chance(20), random_word(), 0);
   endfunction
 
   // The two edges after the release still see the reset, so both carry a stripe
