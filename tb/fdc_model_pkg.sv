@@ -142,6 +142,8 @@ package fdc_model_pkg;
     int row_period;
     real first_output_ns;
     real last_output_ns;
+    longint first_output_cycle;
+    longint last_output_cycle;
 
     function new(int number, longint start, int first_reset_event);
       this.number = number;
@@ -164,6 +166,8 @@ package fdc_model_pkg;
       row_period = 0;
       first_output_ns = 0.0;
       last_output_ns = 0.0;
+      first_output_cycle = 0;
+      last_output_cycle = 0;
     endfunction
 
     // rows and columns clamped into the stripe, which replicates its edges
@@ -788,8 +792,12 @@ package fdc_model_pkg;
 
       beats_checked++;
       stripe.beats_seen++;
-      if (stripe.beats_seen == 1) stripe.first_output_ns = edge_ns[slot];
+      if (stripe.beats_seen == 1) begin
+        stripe.first_output_ns = edge_ns[slot];
+        stripe.first_output_cycle = beat.due;
+      end
       stripe.last_output_ns = edge_ns[slot];
+      stripe.last_output_cycle = beat.due;
       latency = beat.due - stripe.arrival[beat.row * BEATS + beat.column];
       if (latency > stripe.max_latency) stripe.max_latency = latency;
       if (stripe.row_period != 0) begin

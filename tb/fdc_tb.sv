@@ -577,6 +577,10 @@ module fdc_tb;
   task automatic test_sets();
     int baseline;
     int waiting;
+    int kernels_from;
+    longint first_write;
+    longint last_write;
+    stripe_record gapped;
     watchdog_cycles = 20000;
     met_gap_percent = 10;
     power_up();
@@ -608,6 +612,27 @@ module fdc_tb;
     if (waiting < 8 || waiting > 10 || met_tready)
       model.fail($sformatf("a waiting set took %0d commands with met_tready %0d, expected 8 to 10 and low",
                            waiting, met_tready));
+    wait_quiet();
+
+    // A reload of the one bank that is neither active nor pending, sent once
+    // output has begun in a stripe with gaps, lands in the idle cycles between
+    // reads. The next stripe reads the whole bank.
+    push_stripe(4, 30);
+    wait_mark(6);
+    wait_cycles(800);
+    gapped = model.stripes[$];
+    kernels_from = model.command_count();
+    send_kernels(192, 64);
+    send_random_set(TILE_SMOOTH, 3);
+    wait_quiet();
+    wait_settled();
+    first_write = model.commands[kernels_from].landed[0];
+    last_write = model.commands[kernels_from + 63].landed[0];
+    $display("kernel writes from cycle %0d to %0d, output beats from %0d to %0d",
+             first_write, last_write, gapped.first_output_cycle, gapped.last_output_cycle);
+    if (first_write <= gapped.first_output_cycle || last_write >= gapped.last_output_cycle)
+      model.bench_fail("the reload did not fall between output beats");
+    push_stripe(2, 10);
     wait_quiet();
   endtask
 
