@@ -743,6 +743,22 @@ module fdc_tb;
     // every command of the set has landed
     push_stripe(2);
     wait_quiet();
+
+    // while kernel writes wait behind the reads of a continuous stripe, with
+    // the FIFO full; they land during the reset and after it
+    push_stripe(4);
+    wait_mark(5);
+    wait_cycles(600);
+    send_kernels(128, 64);
+    send_random_set(TILE_STEEP, 2);
+    wait_cycles(100);
+    if (met_tready) model.bench_fail("met_tready high, so no kernel write waits at the pixel reset");
+    pixel_reset(8);
+    push_stripe(4);
+    push_idle(FLUSH_BEATS);
+    push_stripe(2);
+    wait_quiet();
+    $display("pixel reset run ends in cycle %0d", model.cycle);
   endtask
 
   task automatic test_met_reset();
