@@ -40,7 +40,8 @@ set pin_gap_min 150.0
 set pin_pitch_max 4.8
 set side_pin_pitch 3.78
 set macro_halo 10.0
-set macro_spacing 0.42
+set macro_spacing 3.78
+set macro_spacing_x 3.84
 set spine_channel_density 50
 set spine_channel_reach 0.0
 set kernel_master RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -86,6 +87,7 @@ set clock_leaf_fanout 8
 set clock_tree_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_lead_target 0.25
+set macro_lead_window 0.1
 set clock_macro_driver sg13g2_buf_8
 set clock_macro_driver_delay 0.15
 

@@ -18,10 +18,11 @@ balance_clock_tree
 # SRAM clock pins ahead of their registers
 # The builder balances the SRAM clock pins with the registers. Their inputs
 # need up to 1.16 ns of hold at the slow corner, so each macro gets a clock
-# buffer of its own, fed from the net up the tree with room whose arrival,
-# with the buffer's own delay, comes nearest to macro_lead_target before the
-# earliest register launching into the macro. The buffer stands beside that
-# net's driver, so the long wire to the macro loads no register's branch.
+# buffer of its own, fed from the nearest pix_clk net with room whose
+# arrival, with the buffer's own delay, lies up to macro_lead_window ahead of
+# macro_lead_target before the earliest register launching into the macro.
+# The buffer stands beside that net's driver, so the long wire to the macro
+# loads no register's branch.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -78,28 +79,34 @@ foreach inst $macros {
     set first_pin [$inst getName]/[[[lindex $clock_iterms 0] getMTerm] getName]
     set target [expr {$earliest - $macro_lead_target - $clock_macro_driver_delay}]
 
-    # Ancestor nets with room, from the leaf up, until one arrives early enough
+    # The nearest clock net with room that arrives within macro_lead_window
+    # before the target, else the one whose arrival comes nearest to it
+    lassign [$inst getLocation] macro_x macro_y
     set chosen NULL
     set best ""
-    set net [[lindex $clock_iterms 0] getNet]
-    set levels 0
-    while {1} {
-        set buffer [driver_of $net]
-        if {$buffer eq "NULL" || [$buffer findITerm A] eq "NULL"} break
-        set net [[$buffer findITerm A] getNet]
-        incr levels
-        if {[loads_of $net] >= $clock_leaf_fanout} continue
-        set arrival [clock_arrival [get_pins [$buffer getName]/A]]
-        if {$arrival eq ""} break
-        if {$best eq "" || abs($arrival - $target) < $best} {
-            set chosen $net
-            set chosen_levels $levels
-            set best [expr {abs($arrival - $target)}]
+    set nearest NULL
+    set nearest_gap ""
+    foreach net [$block getNets] {
+        if {![string match clknet_*_pix_clk [$net getName]] || [loads_of $net] >= $clock_leaf_fanout} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [$driver findITerm X] eq "NULL"} continue
+        set arrival [clock_arrival [get_pins [$driver getName]/X]]
+        if {$arrival eq ""} continue
+        if {$nearest_gap eq "" || abs($arrival - $target) < $nearest_gap} {
+            set nearest $net
+            set nearest_gap [expr {abs($arrival - $target)}]
         }
-        if {$arrival < $target} break
+        if {$arrival > $target || $arrival < $target - $macro_lead_window} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+        if {$best eq "" || $distance < $best} {
+            set chosen $net
+            set best $distance
+        }
     }
+    if {$chosen eq "NULL"} { set chosen $nearest }
     if {$chosen eq "NULL"} {
-        puts "cts: [$inst getName] keeps its leaf, no net up the tree has room"
+        puts "cts: [$inst getName] keeps its leaf, no clock net has room"
         continue
     }
 
@@ -125,8 +132,8 @@ foreach inst $macros {
         }
     }
     estimate_parasitics -placement
-    puts [format "cts: %s on its own buffer from %s, %d levels up, arrives %.3f ns, registers from %.3f ns" \
-        [$inst getName] [$chosen getName] $chosen_levels [clock_arrival [get_pins $first_pin]] $earliest]
+    puts [format "cts: %s on its own buffer from %s, arrives %.3f ns, registers from %.3f ns" \
+        [$inst getName] [$chosen getName] [clock_arrival [get_pins $first_pin]] $earliest]
 }
 global_connect
 detailed_placement

@@ -85,7 +85,7 @@ lassign [size_of [lindex $line_buffers 0]] line_width line_height
 lassign [size_of [lindex $height_tiles 0]] height_width height_height
 
 # The metrology column: pin gaps in rows N and S and the channel in the spine
-set gap_west [expr {$kernel_width + $height_width}]
+set gap_west [expr {$kernel_width + $macro_spacing_x + $height_width}]
 set gap_east [snap [expr {$core_width - $kernel_width}] $site_width]
 if {$gap_east - $gap_west < $pin_gap_min} {
     error [format "floorplan: pin gap of %.1f um, under %.1f um" [expr {$gap_east - $gap_west}] $pin_gap_min]
@@ -112,22 +112,22 @@ proc place_at {inst x y orientation {toward east}} {
 # Row N: kernel banks 2 and 3 and height tile 0, pins down
 set row_north [expr {$core_height - $kernel_height}]
 place_at [lindex $kernel_banks 2] 0 $row_north R0
-place_at [lindex $height_tiles 0] $kernel_width [expr {$core_height - $height_height}] R0
+place_at [lindex $height_tiles 0] [expr {$kernel_width + $macro_spacing_x}] [expr {$core_height - $height_height}] R0
 if {[llength $kernel_banks] == 4} {
     place_at [lindex $kernel_banks 3] $gap_east $row_north R0
 }
 
 # Row S: kernel banks 0 and 1 and height tile 1, pins up
 place_at [lindex $kernel_banks 0] 0 0 MX
-place_at [lindex $height_tiles 1] $kernel_width 0 MX
+place_at [lindex $height_tiles 1] [expr {$kernel_width + $macro_spacing_x}] 0 MX
 place_at [lindex $kernel_banks 1] $gap_east 0 MX
 
 # Spine: line buffers and height tiles back to back, upper half pins up.
-# The lower macros' origins are on the track pitch, so their upper edges
-# miss the spine's middle by a sliver. They stand macro_spacing further down,
-# because a sliver between two macros' obstructions breaks metal spacing.
+# Neighbouring macros stand macro_spacing apart (macro_spacing_x side by
+# side): their wells and buried layers reach their edges, and the kit's well
+# rules (NW.b1, NBL.c and NBL.d) want up to 3.2 um of p-well between them.
 set spine_tile [expr {$gap_west - $height_width}]
-set spine_west [expr {$spine_tile - $line_width}]
+set spine_west [expr {$spine_tile - $macro_spacing_x - $line_width}]
 place_at [lindex $line_buffers 2] $spine_west $spine_middle MX west
 place_at [lindex $line_buffers 0] $spine_west [expr {$spine_middle - $line_height - $macro_spacing}] R0 west
 place_at [lindex $height_tiles 2] $spine_tile $spine_middle MX
