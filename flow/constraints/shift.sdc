@@ -29,7 +29,7 @@ set pixel_clock [at_mean_arrival pix_clk]
 set metrology_clock [at_mean_arrival met_clk]
 
 # Pixel-clocked ports and chains 0 to 6
-set pixel_inputs [get_ports {pix_rst_n pix_in_valid pix_in_sos pix_in_eos pix_in_data[*] scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set pixel_inputs [get_ports {pix_in_valid pix_in_sos pix_in_eos pix_in_data[*] scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set pixel_outputs [get_ports {pix_out_valid pix_out_sos pix_out_eos pix_out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$pixel_clock -max 8.0 $pixel_inputs
 set_input_delay {*}$pixel_clock -min 0.0 $pixel_inputs
@@ -37,21 +37,14 @@ set_output_delay {*}$pixel_clock -max 8.0 $pixel_outputs
 set_output_delay {*}$pixel_clock -min 0.0 $pixel_outputs
 
 # Metrology-clocked ports and chain 7
-set metrology_inputs [get_ports {met_rst_n met_tvalid met_tlast met_tdata[*] scan_in[7]}]
+set metrology_inputs [get_ports {met_tvalid met_tlast met_tdata[*] scan_in[7]}]
 set metrology_outputs [get_ports {met_tready scan_out[7]}]
 set_input_delay {*}$metrology_clock -max 8.0 $metrology_inputs
 set_input_delay {*}$metrology_clock -min 0.0 $metrology_inputs
 set_output_delay {*}$metrology_clock -max 8.0 $metrology_outputs
 set_output_delay {*}$metrology_clock -min 0.0 $metrology_outputs
 
-# Reset bypass into the other domain
-# With scan_mode high, met_rst_n also reaches the pixel-clocked command path
-# through the bypass of its cross-domain synchronizer, so the pin is timed
-# against pix_clk as well.
-set_input_delay {*}$pixel_clock -max 8.0 -add_delay [get_ports met_rst_n]
-set_input_delay {*}$pixel_clock -min 0.0 -add_delay [get_ports met_rst_n]
-# Each copy of the input times the registers of its own clock. Across, it
-# would fall under the 7 ns crossing bound, which is meant for the FIFO's pointers.
-set_false_path -from [get_clocks met_clk] -through [get_ports met_rst_n] -to [get_clocks pix_clk]
-# Same reason for the pix_clk copy against the metrology registers and met_tready.
-set_false_path -from [get_clocks pix_clk] -through [get_ports met_rst_n] -to [get_clocks met_clk]
+# Resets during shift
+# The tester holds both reset pins inactive for the whole shift, and with
+# scan_mode high they reach the registers through the synchronizer bypass.
+set_case_analysis 1 [get_ports {pix_rst_n met_rst_n}]
