@@ -59,13 +59,13 @@ Stripe states
 
 The pixel side is in one of three states.
 
-=========  ==================================================================  ===================================
-State      Beats                                                               Leaves
-=========  ==================================================================  ===================================
-idle       ignored unless ``pix_in_sos`` is high; such a beat is beat (0, 0)   to stripe, on a beat with sos
-stripe     counted as the next beat; ``pix_in_sos`` is ignored                to flush, on eos at column 255
-flush      ignored, ``pix_in_sos`` included                                    to idle after 513 cycles
-=========  ==================================================================  ===================================
+=========  ===================================================================  ===================================
+State      Beats                                                                Leaves
+=========  ===================================================================  ===================================
+idle       ignored unless ``pix_in_sos`` is high; such a beat is beat (0, 0)    to stripe, on a beat with sos
+stripe     counted as the next beat; ``pix_in_sos`` is ignored                  to flush, on eos at column 255
+flush      ignored, ``pix_in_sos`` included                                     to idle after 513 cycles
+=========  ===================================================================  ===================================
 
 ``pix_in_eos`` counts only on column 255. On any other column it is ignored and
 the stripe goes on. After reset the pixel side is idle.

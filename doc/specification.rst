@@ -262,14 +262,14 @@ below 0.6 ns, at every corner.
 Timing budgets
 --------------
 
-=======================  ==================================  =========================================
-Path                     Budget                              Left for the block at 7.142 ns (16 ns)
-=======================  ==================================  =========================================
-pixel in, west           2.9 ns input delay (3.6 after ECO)  4.04 ns (3.34 ns)
-pixel out, east          2.9 ns output delay (3.9 after ECO) 4.04 ns (3.04 ns)
-metrology stream         7.2 ns in and out (8.0 after ECO)   8.6 ns (7.8 ns)
-SRAM read to capture     5.0 to 5.6 ns clock to output       about 0.9 ns after derate and setup
-=======================  ==================================  =========================================
+=======================  ====================================  =========================================
+Path                     Budget                                Left for the block at 7.142 ns (16 ns)
+=======================  ====================================  =========================================
+pixel in, west           2.9 ns input delay (3.6 after ECO)    4.04 ns (3.34 ns)
+pixel out, east          2.9 ns output delay (3.9 after ECO)   4.04 ns (3.04 ns)
+metrology stream         7.2 ns in and out (8.0 after ECO)     8.6 ns (7.8 ns)
+SRAM read to capture     5.0 to 5.6 ns clock to output         about 0.9 ns after derate and setup
+=======================  ====================================  =========================================
 
 Port budgets count from the mean clock arrival at the registers, so the
 block's own insertion delay is not taken from them. Pixel ports are registered
