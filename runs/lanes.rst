@@ -5,12 +5,12 @@ The plan sets ``LANES`` to 4 and accepts 3 if that comes nearer the planned
 32,000 placed cells. We synthesized the full RTL at both values at the slow
 corner, and placed the LANES = 4 netlist through detailed placement.
 
-=======  ==========================  ==========  ====================  ==============================
+=======  ==========================  ==========  =====================  ======================
 LANES    Synthesized cells (macros)  Registers   Area (um2, macros in)  Placed standard cells
-=======  ==========================  ==========  ====================  ==============================
-4        29,485 (12)                 4,180       1,319,704             35,302 instances
-3        23,640 (11)                 3,563       1,145,248             not placed
-=======  ==========================  ==========  ====================  ==============================
+=======  ==========================  ==========  =====================  ======================
+4        29,485 (12)                 4,180       1,319,704              35,302 instances
+3        23,640 (11)                 3,563       1,145,248              not placed
+=======  ==========================  ==========  =====================  ======================
 
 Placement adds about a fifth to the synthesized count (repair buffers, the
 scan_en tree and resized cells), so LANES = 3 would place about 28,000 cells,
