@@ -7,4 +7,6 @@ spine-density,2026-12-25,before 89d3538,final,0.620,0.000,0.067,4,0,1451005,spin
 spine-reach,2026-12-25,before 89d3538,final,0.607,0.000,0.027,4,0,1449321,half-density area widened 40 um past the spine macros; hotspot only moved; skew 0.608 ns at slow fails; widening taken back
 sram-own-buffer,2026-12-25,before 89d3538,final,0.543,0.000,0.070,4,0,1448838,each SRAM on its own clock buffer; tree bound 0.08 ns; skew 0.691 ns at slow fails
 tree-even,2026-12-25,before 89d3538,final,0.499,0.000,0.041,5,0,1447405,tree evened by skew after building; bound still 0.08 ns; skew 0.570 ns
-tree-bound,2026-12-25,89d3538,final,0.277,0.000,0.074,1,0,1448151,tree bound 0.15 ns and evened by skew; skew 0.583 ns; the layout of the full sign-off run
+tree-bound,2026-12-25,89d3538,final,0.277,0.000,0.074,1,0,1448151,tree bound 0.15 ns and evened by skew; skew 0.583 ns; the layout of the first full sign-off run
+well-spacing,2026-12-25,before 79e9960,final,0.445,0.000,0.018,6,0,1446463,macros 3.78 um apart in the spine and 3.84 um side by side for the well rules; skew 0.480 ns but one height tile 28 ps behind its registers fails the clock check
+sram-nearest-net,2026-12-25,79e9960,final,0.317,0.000,0.040,12,0,1449590,each SRAM buffer fed from the nearest pix_clk net with room in its arrival window; skew 0.546 ns; the layout of the second full sign-off run
