@@ -26,7 +26,7 @@ Pins                   Edge  Layer    Position (um)              Pitch
 ``pix_out_sos``,
 ``pix_out_eos``,
 ``pix_out_data[31:0]``
-``scan_in[7:0]``,      north Metal2   x 1046.40 to 1234.56       3.36
+``scan_in[7:0]``,      north Metal2   x 1048.32 to 1236.48       3.36
 ``scan_en``,
 ``scan_mode``,
 ``pix_rst_n``,
@@ -43,7 +43,7 @@ Pins                   Edge  Layer    Position (um)              Pitch
 The pixel streams face each other across the spine (the rasterizer on the
 west, the formatter on the east), and every north pin stands in the
 metrology column's pin gap, in the order of the table. ``pix_clk`` is at
-x = 1083.36 um and ``met_clk`` at x = 1086.72 um. The exact placement of
+x = 1085.28 um and ``met_clk`` at x = 1088.64 um. The exact placement of
 every pin is in ``flow/pins/fdc.pins`` and in the abstract.
 
 Supplies
@@ -74,10 +74,10 @@ extracted layout by ``flow/checks/clock_tree.tcl``:
 Clock      Corner  Insertion, ns  Skew,  SRAM lead, ns
                                   ns
 =========  ======  =============  =====  =============
-pix_clk    slow    1.87           0.58   0.14 to 0.30
-pix_clk    fast    0.80           0.26
-met_clk    slow    0.89           0.04
-met_clk    fast    0.38           0.01
+pix_clk    slow    1.88           0.55   0.13 to 0.36
+pix_clk    fast    0.80           0.23   0.04 to 0.15
+met_clk    slow    0.88           0.03
+met_clk    fast    0.38           0.02
 =========  ======  =============  =====  =============
 
 Skew counts every register and SRAM clock pin, and each SRAM is clocked

@@ -41,7 +41,7 @@ FINAL_NETLIST = $(FDC_BUILD)/final/fdc.v
 FINAL_GDS = $(FDC_BUILD)/final/fdc.gds
 VIEWS = $(FDC_BUILD)/views
 
-.PHONY: synth floorplan grid place detail cts repair groute droute final gds views picture clock-check clock-check-fails handoff signoff signoff-scripts placed-picture equivalence early floorplan-check floorplan-check-fails power-sources flow-ci FORCE
+.PHONY: synth floorplan grid place detail cts repair groute droute final gds views picture clock-check clock-check-fails handoff signoff signoff-run signoff-scripts placed-picture equivalence early floorplan-check floorplan-check-fails power-sources flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -207,9 +207,13 @@ clock-check-fails: $(VIEWS)/fdc_slow.spef
 # project's own scripts. Further scripts join signoff-scripts.
 signoff-scripts: clock-check
 
-signoff: $(FINAL_GDS) handoff
-	status=0; $(SIGNOFF) run signoff/fdc.toml --out build/signoff/fdc || status=1; \
-	    $(MAKE) signoff-scripts || status=1; exit $$status
+# The verdict is kept so that the own scripts run after a failed sign-off too.
+signoff-run: $(FINAL_GDS) handoff
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/fdc.toml --out build/signoff/fdc; echo $$? > build/signoff/fdc.status
+
+signoff: signoff-run signoff-scripts
+	test "$$(cat build/signoff/fdc.status)" = 0
 
 $(FDC_BUILD)/detail/fdc.png: $(PLACED_DEF) flow/scripts/picture.tcl
 	FLOW_DEF=$(PLACED_DEF) FLOW_PICTURE=$@ $(PICTURE) flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
