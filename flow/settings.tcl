@@ -92,10 +92,11 @@ set clock_macro_driver sg13g2_buf_8
 set clock_macro_driver_delay 0.15
 
 # Repair
-set setup_margin_placed 0.1
+set setup_margin_placed 0.6
 set hold_margin 0.1
 set hold_buffer_percent 20
-set setup_margin_routed 0.05
+set setup_margin_routed 0.5
+set scan_in_delay_cell sg13g2_dlygate4sd3_1
 
 # Routing
 set antenna_diode sg13g2_antennanp

@@ -11,6 +11,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design {*}$design_repair_options
 
+# Scan inputs
+# The flow times mission mode, where scan_in has no hold check. In shift each
+# scan_in reaches its chain's first flop through the input buffer alone,
+# which missed hold at the fast corner, so each gets a delay cell.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+    set delay [insert_buffer -buffer_cell $scan_in_delay_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+        -buffer_name scan_in_delay_$chain -net_name scan_in_delayed_$chain]
+    # Kept through repair, which would remove a buffer that no limit asks for
+    set_dont_touch $delay
+}
+
 # Setup, then hold with a margin that outlasts routing and extraction
 repair_timing -setup -setup_margin $setup_margin_placed
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
