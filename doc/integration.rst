@@ -74,10 +74,10 @@ extracted layout by ``flow/checks/clock_tree.tcl``:
 Clock      Corner  Insertion, ns  Skew,  SRAM lead, ns
                                   ns
 =========  ======  =============  =====  =============
-pix_clk    slow    1.88           0.55   0.13 to 0.36
-pix_clk    fast    0.80           0.23   0.04 to 0.15
+pix_clk    slow    1.88           0.51   0.09 to 0.36
+pix_clk    fast    0.81           0.24   0.02 to 0.17
 met_clk    slow    0.88           0.03
-met_clk    fast    0.38           0.02
+met_clk    fast    0.37           0.01
 =========  ======  =============  =====  =============
 
 Skew counts every register and SRAM clock pin, and each SRAM is clocked
