@@ -15,18 +15,18 @@ Pins
 Signal pins sit on the die edge. Buses run from bit 0 upward, west and east
 edges from south to north, the north edge from west to east.
 
-=====================  ====  =======  =========================  ========
-Pins                   Edge  Layer    Position (um)              Pitch
-=====================  ====  =======  =========================  ========
-``pix_in_valid``,      west  Metal3   y 578.34 to 706.86         3.78
+=======================  =====  ======  ======================  =====
+Pins                     Edge   Layer   Position (um)           Pitch
+=======================  =====  ======  ======================  =====
+``pix_in_valid``,        west   Metal3  y 578.34 to 706.86      3.78
 ``pix_in_sos``,
 ``pix_in_eos``,
 ``pix_in_data[31:0]``
-``pix_out_valid``,     east  Metal3   y 578.34 to 706.86         3.78
+``pix_out_valid``,       east   Metal3  y 578.34 to 706.86      3.78
 ``pix_out_sos``,
 ``pix_out_eos``,
 ``pix_out_data[31:0]``
-``scan_in[7:0]``,      north Metal2   x 1048.32 to 1236.48       3.36
+``scan_in[7:0]``,        north  Metal2  x 1048.32 to 1236.48    3.36
 ``scan_en``,
 ``scan_mode``,
 ``pix_rst_n``,
@@ -38,7 +38,7 @@ Pins                   Edge  Layer    Position (um)              Pitch
 ``met_tready``,
 ``met_tdata[31:0]``,
 ``scan_out[7:0]``
-=====================  ====  =======  =========================  ========
+=======================  =====  ======  ======================  =====
 
 The pixel streams face each other across the spine (the rasterizer on the
 west, the formatter on the east), and every north pin stands in the
@@ -60,7 +60,7 @@ west over the block, ``VDD`` and ``VSS`` alternating, each net every 151.2 um
 each net at the crossings of its own straps with the block's pins (243
 points for ``VDD``, 216 for ``VSS``). At the workload's power the block then
 drops 0.62 mV on ``VDD`` and 0.60 mV on ``VSS`` (0.05% of 1.2 V). The 2%
-limit of each rail is shared between the levels, so a top with a coarser
+limit of each rail is divided between the levels, so a top with a coarser
 strap pitch must add its own drop to these figures.
 
 Clocks and port budgets
@@ -71,8 +71,8 @@ top's tree must allow for the block's insertion delay, measured on the
 extracted layout by ``flow/checks/clock_tree.tcl``:
 
 =========  ======  =============  =====  =============
-Clock      Corner  Insertion, ns  Skew,  SRAM lead, ns
-                                  ns
+Clock      Corner  Insertion, ns  Skew,  SRAM ahead,
+                                  ns     ns
 =========  ======  =============  =====  =============
 pix_clk    slow    1.88           0.51   0.09 to 0.36
 pix_clk    fast    0.81           0.24   0.02 to 0.17

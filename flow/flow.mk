@@ -179,7 +179,7 @@ handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
 	cat flow/constraints/shift.sdc flow/constraints/crossings.sdc > $(VIEWS)/fdc_shift.sdc
 	ls -la $(VIEWS)
 
-# Clock insertion, skew, SRAM lead and clock slew on the final layout, in
+# Clock insertion, skew, SRAM advance and clock slew on the final layout, in
 # each mode at each corner. The four sessions run side by side.
 CLOCK_CHECK_RUNS = func_slow func_fast shift_slow shift_fast
 clock-check: $(VIEWS)/fdc_slow.spef $(VIEWS)/fdc_fast.spef

@@ -82,12 +82,12 @@ set place_density 0.62
 # Clock tree
 set clock_insertion_max 3.0
 set clock_skew_max 0.6
-set macro_lead_preferred {0.2 0.4}
+set macro_advance_preferred {0.2 0.4}
 set clock_leaf_fanout 8
 set clock_tree_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set macro_lead_target 0.25
-set macro_lead_window 0.1
+set macro_advance_target 0.25
+set macro_advance_window 0.1
 set clock_macro_driver sg13g2_buf_8
 set clock_macro_driver_delay 0.15
 

@@ -31,14 +31,14 @@ The lower spine macros now stand one track pitch (0.42 um) further down
 (``macro_spacing``), and the adjustments are 0.5 on Metal2 and 0.3 on
 Metal3.
 
-=====================  ==========  =============
-Figure                 first-route spine-spacing
-=====================  ==========  =============
-Router markers         404         0
-Overflow, tracks       2,214       197
-Setup WNS slow, ns     0.445       0.637
-Hold WNS, ns (fast)    0.086       0.046
-=====================  ==========  =============
+=====================  ===========  =============
+Figure                 first-route  spine-spacing
+=====================  ===========  =============
+Router markers         404          0
+Overflow, tracks       2,214        197
+Setup WNS slow, ns     0.445        0.637
+Hold WNS, ns (fast)    0.086        0.046
+=====================  ===========  =============
 
 The clock check then failed at the slow corner (pix_clk skew 0.820 ns, see
 ``sram-clock.rst``). DRC and LVS were not run on these layouts.

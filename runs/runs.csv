@@ -2,7 +2,7 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area 
 first-route,2026-12-25,before e7b5df9,final,0.445,0.000,0.086,2214,404,1449045,first route to GDS; router markers all in the sliver between the spine height tiles; global route over its adjusted capacity at the spine
 spine-spacing,2026-12-25,e7b5df9,final,0.637,0.000,0.046,197,0,1448773,lower spine macros one track pitch down; adjustments 0.5 and 0.3 on Metal2 and Metal3; pix_clk skew 0.820 ns at slow fails
 sram-leaf-move,2026-12-25,before 89d3538,final,0.631,0.000,0.072,36,0,1447759,SRAM pins moved straight onto upper tree nets with the driver sized up; Metal2 0.4 and Metal3 0.2; skew 0.583 ns
-adjust-metal2,2026-12-25,before 89d3538,final,0.688,0.000,0.071,11,0,1447561,SRAM lead target 0.25 ns; Metal2 0.3; skew 0.493 ns at slow
+adjust-metal2,2026-12-25,before 89d3538,final,0.688,0.000,0.071,11,0,1447561,SRAM advance target 0.25 ns; Metal2 0.3; skew 0.493 ns at slow
 spine-density,2026-12-25,before 89d3538,final,0.620,0.000,0.067,4,0,1451005,spine channel held to half density; clocks not checked
 spine-reach,2026-12-25,before 89d3538,final,0.607,0.000,0.027,4,0,1449321,half-density area widened 40 um past the spine macros; hotspot only moved; skew 0.608 ns at slow fails; widening taken back
 sram-own-buffer,2026-12-25,before 89d3538,final,0.543,0.000,0.070,4,0,1448838,each SRAM on its own clock buffer; tree bound 0.08 ns; skew 0.691 ns at slow fails

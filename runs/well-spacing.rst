@@ -22,13 +22,13 @@ branch and arrived 28 ps after its registers, so the SRAM clock buffers are
 now fed from the nearest ``pix_clk`` net with room in their arrival window
 (``sram-nearest-net``).
 
-==========================  ==========  ============  ================
-Figure                      tree-bound  well-spacing  sram-nearest-net
-==========================  ==========  ============  ================
-DRC markers (kit's deck)    614         not run       see below
-Setup WNS slow, ns          0.277       0.445         0.317
-Hold WNS fast, ns           0.074       0.018         0.040
-pix_clk skew slow, ns       0.583       0.480         0.546
-Least SRAM lead slow, ns    0.08        -0.028        0.126
-Overflow, tracks            1           6             12
-==========================  ==========  ============  ================
+============================  ==========  ============  ================
+Figure                        tree-bound  well-spacing  sram-nearest-net
+============================  ==========  ============  ================
+DRC markers (kit's deck)      614         not run       none
+Setup WNS slow, ns            0.277       0.445         0.317
+Hold WNS fast, ns             0.074       0.018         0.040
+pix_clk skew slow, ns         0.583       0.480         0.546
+Least SRAM advance slow, ns   0.08        -0.028        0.126
+Overflow, tracks              1           6             12
+============================  ==========  ============  ================

@@ -1,4 +1,4 @@
-# Clock insertion, skew, macro lead and clock slew of a layout, one mode and corner
+# Clock insertion, skew, SRAM advance and clock slew of a layout, one mode and corner
 #
 # FLOW_DEF is the layout, FLOW_MODE func or shift, FLOW_CORNER slow or fast,
 # FLOW_SPEF its extracted parasitics (without it, wires are estimated from
@@ -132,14 +132,14 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_*"] {
             puts "macro: $mode $corner $clock_pin has no launching register on $clock [verdict 1]"
             continue
         }
-        set lead [expr {$earliest - $macro_arrival}]
+        set advance [expr {$earliest - $macro_arrival}]
         set note ""
-        if {$lead < [lindex $macro_lead_preferred 0] || $lead > [lindex $macro_lead_preferred 1]} {
-            set note ", outside the preferred lead"
+        if {$advance < [lindex $macro_advance_preferred 0] || $advance > [lindex $macro_advance_preferred 1]} {
+            set note ", outside the preferred advance"
         }
-        puts [format "macro: %s %s %s arrives %.3f ns, %d launching registers from %.3f ns, lead %.3f ns %s%s" \
-            $mode $corner $clock_pin $macro_arrival $launchers $earliest $lead \
-            [verdict [expr {$lead < 0.0}]] $note]
+        puts [format "macro: %s %s %s arrives %.3f ns, %d launching registers from %.3f ns, advance %.3f ns %s%s" \
+            $mode $corner $clock_pin $macro_arrival $launchers $earliest $advance \
+            [verdict [expr {$advance < 0.0}]] $note]
     }
 }
 

@@ -19,8 +19,8 @@ balance_clock_tree
 # The builder balances the SRAM clock pins with the registers. Their inputs
 # need up to 1.16 ns of hold at the slow corner, so each macro gets a clock
 # buffer of its own, fed from the nearest pix_clk net with room whose
-# arrival, with the buffer's own delay, lies up to macro_lead_window ahead of
-# macro_lead_target before the earliest register launching into the macro.
+# arrival, with the buffer's own delay, lies up to macro_advance_window ahead of
+# macro_advance_target before the earliest register launching into the macro.
 # The buffer stands beside that net's driver, so the long wire to the macro
 # loads no register's branch.
 set_propagated_clock [all_clocks]
@@ -77,9 +77,9 @@ foreach inst $macros {
     set earliest [earliest_launch $inst]
     if {![llength $clock_iterms] || $earliest eq ""} continue
     set first_pin [$inst getName]/[[[lindex $clock_iterms 0] getMTerm] getName]
-    set target [expr {$earliest - $macro_lead_target - $clock_macro_driver_delay}]
+    set target [expr {$earliest - $macro_advance_target - $clock_macro_driver_delay}]
 
-    # The nearest clock net with room that arrives within macro_lead_window
+    # The nearest clock net with room that arrives within macro_advance_window
     # before the target, else the one whose arrival comes nearest to it
     lassign [$inst getLocation] macro_x macro_y
     set chosen NULL
@@ -96,7 +96,7 @@ foreach inst $macros {
             set nearest $net
             set nearest_gap [expr {abs($arrival - $target)}]
         }
-        if {$arrival > $target || $arrival < $target - $macro_lead_window} continue
+        if {$arrival > $target || $arrival < $target - $macro_advance_window} continue
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
         if {$best eq "" || $distance < $best} {
