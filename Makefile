@@ -12,9 +12,23 @@ include tests/tests.mk
 # Landing checks: lock, design, bench and mutants, then the flow through
 # detailed placement with its own checks
 ci: function flow-ci
+	$(MAKE) latency-check latency-check-fails LATENCY_RUN=build/signoff/function
 
 function:
 	signoff run signoff/fdc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 bench:
 	signoff run signoff/fdc.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/bench
+
+# Pixel latency of the bench's workload run, from a sign-off run's logs
+.PHONY: latency-check latency-check-fails
+LATENCY_RUN ?= build/signoff/fdc
+latency-check:
+	tclsh tests/latency/latency_check.tcl "$$(ls $(LATENCY_RUN)/bench/run.test=workload*.log 2>/dev/null | head -1)"
+
+latency-check-fails:
+	! tclsh tests/latency/latency_check.tcl tests/cases/latency/late_beat.log
+
+# The project's own checks that make signoff runs, on the routed netlist
+signoff-scripts: NETLIST = build/fdc/final/fdc.v
+signoff-scripts: latency-check scan-shift reset-4state floorplan-check
