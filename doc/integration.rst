@@ -59,7 +59,7 @@ west over the block, ``VDD`` and ``VSS`` alternating, each net every 151.2 um
 (``VDD`` at y = 37.8 um + k x 151.2 um, ``VSS`` 75.6 um above it), and feeds
 each net at the crossings of its own straps with the block's pins (243
 points for ``VDD``, 216 for ``VSS``). At the workload's power the block then
-drops 0.62 mV on ``VDD`` and 0.60 mV on ``VSS`` (0.05% of 1.2 V). The 2%
+drops 0.66 mV on ``VDD`` and 0.56 mV on ``VSS`` (0.05% of 1.2 V). The 2%
 limit of each rail is divided between the levels, so a top with a coarser
 strap pitch must add its own drop to these figures.
 
