@@ -41,12 +41,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each released through reset_sync in the clock that it resets"
 
 [[crossing]]
-scheme = "other"
-from = ["pix_rst_n", "met_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses every reset synchronizer and the tester holds both reset pins inactive during shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_fifo.write_gray", "u_cdc_fifo.read_gray"]
 reason = "Gray pointers of the command FIFO, each through a two-flop bit_sync into the other clock"
