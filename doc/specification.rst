@@ -278,3 +278,18 @@ the ECO's figures (3.6, 3.9 and 8.0 ns) so that revision B needs no cell
 changes for them. In ``shift`` every port has 8.0 ns of input and output delay
 on the 20 ns clock. Every port is driven by ``sg13g2_buf_4`` and loaded with
 30 fF.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 31c597c, the first commit of the integrated top.
+Every run of the testbench, the coverage and mutant checks, gate simulation
+and both equivalence checks passed on it, and no later run called for an RTL
+change. Any later change needs a reason from a report, a review or a failing
+test, and the review of the design review section again.
+
+At 54% starting utilization the frozen netlist (29,795 synthesized cells,
+513,281 um2 of standard cells with every flop counted as its scan twin, and
+870,297 um2 of macros) gives a core of 2025.12 x 1266.30 um (53.95%). With the
+ring of 10.08 um on the east and west sides and 11.34 um on the north and
+south sides, the die is 2045.28 x 1288.98 um, or 2.636 mm2.
