@@ -286,7 +286,7 @@ The RTL is frozen at commit 31c597c, the first commit of the integrated top.
 Every run of the testbench, the coverage and mutant checks, gate simulation
 and both equivalence checks passed on it, and no later run called for an RTL
 change. Any later change needs a reason from a report, a review or a failing
-test, and the review of the design review section again.
+test, and gets the same review as the plan (see the design review).
 
 At 54% starting utilization the frozen netlist (29,795 synthesized cells,
 513,281 um2 of standard cells with every flop counted as its scan twin, and
