@@ -51,10 +51,13 @@ Figure                   tree-bound    sram-nearest-net  setup-margin
 =======================  ============  ================  ============
 Setup slack, ns          -5.045        -0.144            0.766
 Hold slack, ns           0.006         -0.034            0.052
-DRC                      614 markers   pass              not run
-LVS                      pass          pass              not run
-IR drop, %               0.05          0.05              not run
+DRC                      614 markers   pass              pass
+LVS                      pass          pass              pass
+IR drop, %               0.05          0.05              0.05
 =======================  ============  ================  ============
 
-DRC, LVS and the other layout checks were not run on ``setup-margin`` by
-the time of this record; a whole run on it was started.
+A whole run on ``setup-margin`` (``--record``) then gave SIGNOFF FAIL with
+28 checks passed and only ``crossings`` failing: the ``[[crossing]]`` entry
+for the reset pins in ``shift`` matches nothing, since that mode now holds
+them by case analysis. It stands in ``signoff/pending``. Its figures are in
+``runs/signoff.csv``.
