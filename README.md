@@ -21,30 +21,33 @@ uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Pixel clock, slow corner with OCV | 7.142 ns (140 MHz) | setup slack +0.766 ns, every mode and corner | setup-margin (2968ce0) |
-| Hold, slow and fast corners | slack 0 or more | +0.052 ns, every mode and corner | setup-margin (2968ce0) |
-| Metrology clock | 16 ns, asynchronous | met, in the slack above | setup-margin (2968ce0) |
-| Scan shift | 20 ns, both clocks | met, in the slack above | setup-margin (2968ce0) |
-| Pixel in, west | 2.9 ns input delay (3.6 after ECO) | constrained and met at 3.6 ns | setup-margin (2968ce0) |
-| Pixel out, east | 2.9 ns output delay (3.9 after ECO) | constrained and met at 3.9 ns | setup-margin (2968ce0) |
-| Metrology stream | 7.2 ns in and out (8.0 after ECO) | constrained and met at 8.0 ns | setup-margin (2968ce0) |
+| Pixel clock, slow corner with OCV | 7.142 ns (140 MHz) | setup slack +0.766 ns, every mode and corner | signoff-final (2968ce0) |
+| Hold, slow and fast corners | slack 0 or more | +0.052 ns, every mode and corner | signoff-final (2968ce0) |
+| Metrology clock | 16 ns, asynchronous | met, in the slack above | signoff-final (2968ce0) |
+| Scan shift | 20 ns, both clocks | met, in the slack above | signoff-final (2968ce0) |
+| Pixel in, west | 2.9 ns input delay (3.6 after ECO) | constrained and met at 3.6 ns | signoff-final (2968ce0) |
+| Pixel out, east | 2.9 ns output delay (3.9 after ECO) | constrained and met at 3.9 ns | signoff-final (2968ce0) |
+| Metrology stream | 7.2 ns in and out (8.0 after ECO) | constrained and met at 8.0 ns | signoff-final (2968ce0) |
 | Throughput | 560 Mpixel/s | 560.07 Mpixel/s (bench workload) | make ci bench run (f5cc919) |
 | Pixel latency | two rows plus 12 cycles (524) | 522 cycles, every beat at its completion cycle plus 9 | make ci bench run (f5cc919) |
-| Clock insertion delay | 3.0 ns or less | 1.882 ns pix_clk, 0.880 ns met_clk (slow) | setup-margin (2968ce0) |
-| Clock skew, macros included | 0.6 ns or less | 0.510 ns pix_clk, 0.028 ns met_clk (slow) | setup-margin (2968ce0) |
+| Clock insertion delay | 3.0 ns or less | 1.882 ns pix_clk, 0.880 ns met_clk (slow) | signoff-final (2968ce0) |
+| Clock skew, macros included | 0.6 ns or less | 0.510 ns pix_clk, 0.028 ns met_clk (slow) | signoff-final (2968ce0) |
 | Outline | 1.6:1, long edges north and south | core 2025.12 x 1266.30 um (1.599:1), die 2045.28 x 1288.98 um | frozen RTL (31c597c) |
 | Starting utilization | 54% | 53.95% at the floorplan | frozen RTL (31c597c) |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held by the floorplan target check and sign-off's routing check | setup-margin (2968ce0) |
-| Static IR drop | 2% per rail | 0.05% on VDD and VSS | sram-nearest-net (79e9960) |
-| DRC and LVS | no marker, no waiver | pass | sram-nearest-net (79e9960) |
-| Power (workload) | none | 77.2 mW | sram-nearest-net (79e9960) |
-| Sign-off | SIGNOFF PASS | not reached yet (see Status) | |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held by the floorplan target check and sign-off's routing check | signoff-final (2968ce0) |
+| Static IR drop | 2% per rail | 0.05% on VDD and VSS | signoff-final (2968ce0) |
+| DRC and LVS | no marker, no waiver | pass | signoff-final (2968ce0) |
+| Power (workload) | none | 77.4 mW | signoff-final (2968ce0) |
+| Sign-off, revision A | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | signoff-final (2968ce0) |
 
 
 ## Status
 
-The block is **not signed off**: no whole `signoff run` has yet given
-SIGNOFF PASS on one layout.
+Revision A of `fdc` is **signed off**: a whole `signoff run signoff/fdc.toml`
+gave SIGNOFF PASS on the `setup-margin` layout (flow at commit 2968ce0, RTL
+frozen at 31c597c, sign-off configuration at commit c743138), and the project's own scripts passed on the same
+layout (`runs/signoff-final.rst`). The ECO revision B is not built, so the
+requirements' hand-off of both revisions is not complete.
 
 Closed:
 - Specification (`doc/specification.rst`, `doc/interface.rst`), the design
@@ -53,29 +56,29 @@ Closed:
 - RTL of every unit at full size, `LANES` = 4 (`runs/lanes.rst`), frozen at
   commit 31c597c. The testbench's eleven runs pass, coverage is 99.3% of
   lines and 98.8% of branches, and the mutant check catches 30 of 30 and 17 of
-  20 control mutants. The three survivors cannot be seen at the ports with
-  legal inputs (`tb/README.rst`).
+  20 control mutants.
 - The flow from synthesis to GDS, with the floorplan, pins, power grid, scan
-  chains and clock tree by script. The routed layout `setup-margin` passed
-  sign-off's slack, electrical, exceptions, sdc, constrained and clocks checks.
-  The layout before it, `sram-nearest-net`, passed DRC, LVS, bench, coverage,
-  mutants, gate simulation, equivalence, IR drop and power, and failed only
-  slack (-0.144 ns setup at the slow corner, -0.034 ns hold in shift) and
-  exceptions, which `setup-margin` mends (`runs/signoff-full.rst`).
+  chains and clock tree by script, and `make signoff`.
 - The project's own scripts: clock insertion and skew, scan shift through all
-  eight chains, the four-state reset simulation, pixel latency and the
-  floorplan targets, each seen failing once on a bad input.
+  eight chains of the routed netlist, the four-state reset simulation, pixel
+  latency and the floorplan targets, each seen failing once on a bad input.
 
-Open:
-- A whole sign-off run on `setup-margin` (or a later layout), which is the
-  next step: its DRC, LVS and layout checks have not run on it.
-- The crossing check after the shift-mode reset entry was dropped (commit
-  after 6d4e8ca) has not run yet.
+Open, weak or not run:
 - The ECO (revision B: metrology pins on the south edge, the ECO budgets,
-  `signoff/fdc_eco.toml` with its `[frozen]` table) is not started.
-- Hand-off views are built by `make handoff` but not yet compared by a
-  `[[rebuilt]]` entry.
-
+  `signoff/fdc_eco.toml` with its `[frozen]` table, the cell count against the
+  4% allowance) is not started.
+- The specification's limits plan 64,000 cells where the requirements plan
+  about 32,000 (listed in `signoff/pending`).
+- pix_clk skew is 0.510 ns against 0.6 ns and has moved by about 0.1 ns
+  between placements; some SRAM clocks lead their launching registers by less
+  than the preferred 0.2 ns (none lags).
+- Three mutants survive that no legal input shows at the ports
+  (`tb/README.rst`).
+- The global route ends 7 tracks over its adjusted capacity in the spine
+  channel; the detailed route is clean.
+- Hand-off views are built by `make handoff` but no `[[rebuilt]]` entry
+  compares them; density DRC was not run; `make signoff` has not been run end
+  to end from a clean checkout (its stages and checks were run one by one).
 
 ## Layout of the repository
 
