@@ -12,4 +12,4 @@ well-spacing,2026-12-25,before 79e9960,final,0.445,0.000,0.018,6,0,1446463,macro
 sram-nearest-net,2026-12-25,79e9960,final,0.317,0.000,0.040,12,0,1449590,each SRAM buffer fed from the nearest pix_clk net with room in its arrival window; skew 0.546 ns; the layout of the second full sign-off run
 setup-margin,2026-12-25,2968ce0,final,0.818,0.000,0.061,7,0,1455018,setup repaired toward 0.6 and 0.5 ns for sign-off's larger RC; kept delay cells on scan_in for shift hold; sign-off slack 30 of 30 at 0.766 ns setup and 0.052 ns hold
 signoff-final,2026-12-25,2968ce0,final,0.818,0.000,0.061,7,0,1455018,whole sign-off on setup-margin after the shift reset crossing entry was dropped: SIGNOFF PASS (setup slack 0.766 ns and hold 0.052 ns at sign-off; DRC and LVS pass)
-placed-ci,2026-12-25,f5cc919,detail,0.000,0.000,,,,1428085,make ci on a clean clone: placed slow-corner timing with ideal clocks met (within the stage's 5% target of -0.36 ns); equivalence, early sign-off and floorplan targets pass
+placed-ci,2026-12-25,f5cc919,detail,0.000,0.000,,,,1427280,make ci on a clean clone: placed slow-corner timing with ideal clocks met (within the stage's 5% target of -0.36 ns); equivalence, early sign-off and floorplan targets pass
