@@ -66,3 +66,10 @@ load_ff = 30
 [[goal]]
 figure = "bench_mpixel_per_s"
 min = 560
+
+# Outline fixed at RTL freeze: 54% starting utilization of the frozen netlist
+# gives a die of 2045.28 x 1288.98 um (2,636,325 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 2630000
+max = 2640000
