@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 source flow/scripts/load.tcl
 
 set out $::env(FLOW_OUTPUT_DIR)
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 detailed_route -output_drc $out/drc.rpt -verbose 1
 check_antennas -report_file $out/antenna.rpt

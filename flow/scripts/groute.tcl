@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 source flow/scripts/load.tcl
 
 set out $::env(FLOW_OUTPUT_DIR)
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 # Routes
 global_route -congestion_report_file $out/congestion.rpt -verbose

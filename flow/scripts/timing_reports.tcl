@@ -13,17 +13,17 @@ proc worst_of {file} {
 }
 
 set summary [open $out/summary.rpt w]
-foreach corner $timing_corners {
-    report_checks -path_delay max -scene $corner -group_path_count 10 -endpoint_path_count 1 \
-        -format full_clock -fields {fanout capacitance slew} -digits 3 > $out/setup_$corner.rpt
-    report_checks -path_delay min -scene $corner -group_path_count 10 -endpoint_path_count 1 \
-        -format full_clock -fields {slew} -digits 3 > $out/hold_$corner.rpt
-    puts $summary "$corner: setup wns [worst_of $out/setup_$corner.rpt] ns, hold wns [worst_of $out/hold_$corner.rpt] ns"
+foreach scene [dict keys $timing_scenes] {
+    report_checks -path_delay max -scene $scene -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock -fields {fanout capacitance slew} -digits 3 > $out/setup_$scene.rpt
+    report_checks -path_delay min -scene $scene -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock -fields {slew} -digits 3 > $out/hold_$scene.rpt
+    puts $summary "$scene: setup wns [worst_of $out/setup_$scene.rpt] ns, hold wns [worst_of $out/hold_$scene.rpt] ns"
 }
 with_output_to_variable total { report_tns -max -digits 3 }
 with_output_to_variable total_hold { report_tns -min -digits 3 }
 with_output_to_variable area { report_design_area }
-puts $summary "[string trim $total] (setup, both corners), [string trim $total_hold] (hold)"
+puts $summary "[string trim $total] (setup, every mode and corner), [string trim $total_hold] (hold)"
 puts $summary [string trim $area]
 close $summary
 report_clock_skew -digits 3 > $out/skew.rpt

@@ -19,9 +19,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# Sign-off's extraction with the corner's capacitance
+set spef $::env(FLOW_OUTPUT_DIR)/fdc_$corner.spef
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $::env(FLOW_OUTPUT_DIR)/fdc_$corner.spef
-read_spef $::env(FLOW_OUTPUT_DIR)/fdc_$corner.spef
+write_spef $spef.nominal
+exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $corner_capacitance $corner] PF/" $spef.nominal > $spef
+file delete $spef.nominal
+read_spef $spef
 write_timing_model -library_name fdc_$corner $::env(FLOW_OUTPUT_DIR)/fdc_$corner.lib
 
 if {$corner eq "slow"} {
