@@ -41,6 +41,7 @@ FINAL_NETLIST = $(FDC_BUILD)/final/fdc.v
 FINAL_GDS = $(FDC_BUILD)/final/fdc.gds
 VIEWS = $(FDC_BUILD)/views
 
+.PHONY: unit-picture
 .PHONY: synth floorplan grid place detail cts repair groute droute final gds views picture clock-check clock-check-fails handoff signoff signoff-run signoff-scripts placed-picture equivalence early floorplan-check floorplan-check-fails power-sources flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
@@ -69,11 +70,11 @@ $(FDC_BUILD)/stamps/$(1).sum: $(2) FORCE | $(FDC_BUILD)/stamps
 endef
 
 $(eval $(call content_stamp,synth,tools/synth.tcl tools/tools.mk flow/flow.mk flow/settings.tcl $(CONSTRAINTS) $(RTL_FILES)))
-$(eval $(call content_stamp,floorplan,$(LOAD) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/pins/fdc.pins $(SYNTH_NETLIST)))
+$(eval $(call content_stamp,floorplan,$(LOAD) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/unit_region.tcl flow/pins/fdc.pins $(SYNTH_NETLIST)))
 $(eval $(call content_stamp,grid,$(LOAD) flow/scripts/grid.tcl flow/scripts/check_supply.tcl $(FLOORPLAN_DB)))
 $(eval $(call content_stamp,place,$(LOAD) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_supply.tcl $(GRID_DB)))
 $(eval $(call content_stamp,detail,$(LOAD) flow/scripts/detail.tcl flow/scripts/check_supply.tcl $(PLACE_DB)))
-$(eval $(call content_stamp,cts,$(LOAD) flow/scripts/cts.tcl $(REPORTS) $(DETAIL_DB)))
+$(eval $(call content_stamp,cts,$(LOAD) flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_macros.tcl $(REPORTS) $(DETAIL_DB)))
 $(eval $(call content_stamp,repair,$(LOAD) flow/scripts/repair.tcl $(REPORTS) $(CTS_DB)))
 $(eval $(call content_stamp,groute,$(LOAD) flow/scripts/groute.tcl $(REPORTS) $(REPAIR_DB)))
 $(eval $(call content_stamp,droute,$(LOAD) flow/scripts/droute.tcl flow/scripts/check_supply.tcl $(GROUTE_DB)))
@@ -173,11 +174,25 @@ $(VIEWS)/fdc_%.lib $(VIEWS)/fdc_%.spef: $(FINAL_DB) $(VIEWS)/view.sdc flow/scrip
 
 $(VIEWS)/fdc.lef: $(VIEWS)/fdc_slow.lib
 
+# Plain constraints for the integrator, one file for each mode and corner,
+# with the port budgets resolved against the routed tree's mean arrival
+HANDOFF_RUNS = func_slow func_fast shift_slow shift_fast
 handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
 	cp $(FINAL_NETLIST) $(FINAL_GDS) $(VIEWS)/
-	cat flow/constraints/func.sdc flow/constraints/crossings.sdc > $(VIEWS)/fdc_func.sdc
-	cat flow/constraints/shift.sdc flow/constraints/crossings.sdc > $(VIEWS)/fdc_shift.sdc
+	for run in $(HANDOFF_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_INPUT_DB=$(FINAL_DB) FLOW_SPEF=$(VIEWS)/fdc_$$corner.spef \
+	        FLOW_OUTPUT_DIR=$(VIEWS) $(LAYOUT) flow/scripts/handoff_sdc.tcl > $(VIEWS)/handoff_$$run.log 2>&1 \
+	        || { tail -20 $(VIEWS)/handoff_$$run.log; exit 1; }; \
+	    grep '^handoff:' $(VIEWS)/handoff_$$run.log; \
+	done
 	ls -la $(VIEWS)
+
+# Placement coloured by unit, with each unit's bounding box
+$(FDC_BUILD)/final/fdc_units.png: $(FINAL_DEF) flow/scripts/unit_picture.tcl flow/scripts/unit_picture.py
+	FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$@ $(PICTURE) flow/scripts/unit_picture.tcl > $(@D)/unit_picture.log 2>&1 || { tail -20 $(@D)/unit_picture.log; exit 1; }
+	grep -E '^(unit|unassigned):' $(@D)/unit_picture.log
+unit-picture: $(FDC_BUILD)/final/fdc_units.png
 
 # Clock insertion, skew, SRAM advance and clock slew on the final layout, in
 # each mode at each corner. The four sessions run side by side.

@@ -28,9 +28,17 @@ set mode_constraints {
     func {flow/constraints/func.sdc flow/constraints/crossings.sdc}
     shift {flow/constraints/shift.sdc flow/constraints/crossings.sdc}
 }
+# Sign-off's wire capacitance of each corner over the kit's nominal
+set corner_capacitance {slow 1.12 fast 0.88}
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 
 # Floorplan
+# The outline was fixed at the RTL freeze: 54% starting utilization of the
+# frozen netlist at 1.6:1 (2025.12 x 1266.30 um of core).
+set site_width 0.48
+set row_height 3.78
+set core_sites 4219
+set core_rows 335
 set utilization 0.54
 set utilization_tolerance 0.005
 set aspect_ratio 1.6
@@ -42,8 +50,10 @@ set side_pin_pitch 3.78
 set macro_halo 10.0
 set macro_spacing 3.78
 set macro_spacing_x 3.84
-set spine_channel_density 50
-set spine_channel_reach 0.0
+set channel_mouth_depth 40.0
+set channel_mouth_density 40
+set metrology_unit u_met_decoder
+set metrology_region_size {180.0 160.0}
 set kernel_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set line_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set height_master RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -82,20 +92,31 @@ set place_density 0.62
 # Clock tree
 set clock_insertion_max 3.0
 set clock_skew_max 0.6
-set macro_advance_preferred {0.2 0.4}
+set macro_advance_preferred {0.1 0.3}
 set clock_leaf_fanout 8
 set clock_tree_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set macro_advance_target 0.25
+set macro_advance_target 0.15
 set macro_advance_window 0.1
-set clock_macro_driver sg13g2_buf_8
-set clock_macro_driver_delay 0.15
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_spacing 300.0
+set clock_trunk_inset 40.0
+set clock_branch_buffer sg13g2_buf_16
+set clock_macro_branch_buffer sg13g2_buf_16
+set clock_macro_buffer sg13g2_buf_8
+set clock_branch_gap 2.0
+set clock_pad_buffer sg13g2_buf_2
+set clock_repeater_spacing 150.0
+set clock_pad_limit 12
+set clock_pad_delay_fast 0.03
+set macro_advance_fast_min 0.09
+set macro_skew_max 0.40
 
 # Repair
-set setup_margin_placed 0.6
+set setup_margin_placed 0.3
 set hold_margin 0.1
 set hold_buffer_percent 20
-set setup_margin_routed 0.5
+set setup_margin_routed 0.1
 set scan_in_delay_cell sg13g2_dlygate4sd3_1
 
 # Routing

@@ -44,6 +44,16 @@ if {$::env(FLOW_PHASE) eq "floorplan"} {
             [expr {100 * $floorplan_utilization}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
     set aspect [expr {double([$core xMax] - [$core xMin]) / ([$core yMax] - [$core yMin])}]
     verdict aspect [expr {abs($aspect - $aspect_ratio) < 0.02}] [format "core %.3f:1, long edges north and south" $aspect]
+    set core_size [list [microns [expr {[$core xMax] - [$core xMin]}]] [microns [expr {[$core yMax] - [$core yMin]}]]]
+    set die_size [list [microns [expr {[$die xMax] - [$die xMin]}]] [microns [expr {[$die yMax] - [$die yMin]}]]]
+    set fixed_core [list [expr {$core_sites * $site_width}] [expr {$core_rows * $row_height}]]
+    set fixed_die [list [expr {[lindex $fixed_core 0] + 2 * $core_margin_x}] [expr {[lindex $fixed_core 1] + 2 * $core_margin_y}]]
+    set same 1
+    foreach measured [concat $core_size $die_size] fixed [concat $fixed_core $fixed_die] {
+        if {abs($measured - $fixed) > 0.001} { set same 0 }
+    }
+    verdict outline $same [format "core %.2f x %.2f um, die %.2f x %.2f um, fixed at %.2f x %.2f and %.2f x %.2f" \
+        {*}$core_size {*}$die_size {*}$fixed_core {*}$fixed_die]
     exit [expr {$failures ? 1 : 0}]
 }
 

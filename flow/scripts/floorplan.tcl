@@ -34,16 +34,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core of 54% at 1.6:1, long edges north and south
-set row_height 3.78
-set site_width 0.48
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set sites [steps [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
-set rows [steps [expr {$core_area / ($sites * $site_width)}] $row_height]
-initialize_floorplan -site CoreSite -rows $rows -sites $sites \
+# Outline fixed at the freeze, long edges north and south
+initialize_floorplan -site CoreSite -rows $core_rows -sites $core_sites \
     -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
@@ -144,18 +139,28 @@ proc blockage {x0 y0 x1 y1} {
     [odb::dbBlockage_create [ord::get_db_block] {*}$box] setSoft
 }
 
+# The spine channel above and below the metrology unit, and its mouths in
+# the bands, where the routes between the bands turn into the channel, hold
+# cells at a lower density. The unit's own region stays free of the limit,
+# because the detailed placer reads the limit as a blockage for its members.
+lassign $metrology_region_size region_width region_height
+set channel_south [expr {$core_margin_y + $spine_middle - $line_height - $macro_spacing}]
+set channel_north [expr {$core_margin_y + $spine_middle + $line_height}]
+set region_south [expr {$core_margin_y + $spine_middle - $region_height / 2}]
+set region_north [expr {$core_margin_y + $spine_middle + $region_height / 2}]
+foreach {y0 y1} [list [expr {$channel_south - $channel_mouth_depth}] $region_south \
+    $region_north [expr {$channel_north + $channel_mouth_depth}]] {
+    set mouth [odb::dbBlockage_create $block \
+        [expr {round(($core_margin_x + $gap_west - $channel_mouth_depth) * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round(($core_margin_x + $gap_east + $channel_mouth_depth) * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $mouth setMaxDensity $channel_mouth_density
+}
+
 # Soft blockages in the mouths of the pin gaps, which must stay open for routes
 set gap_x0 [expr {$core_margin_x + $gap_west}]
 set gap_x1 [expr {$core_margin_x + $gap_east}]
 blockage $gap_x0 $core_margin_y $gap_x1 [expr {$core_margin_y + $kernel_height + $macro_halo}]
 blockage $gap_x0 [expr {$core_margin_y + $row_north - $macro_halo}] $gap_x1 [expr {$core_margin_y + $core_height}]
-
-# The spine channel carries the buses between the bands across the spine, and
-# its cells are held to a lower density so that those routes fit.
-set channel [odb::dbBlockage_create $block \
-    [expr {round($gap_x0 * $dbu)}] [expr {round(($core_margin_y + $spine_middle - $line_height - $spine_channel_reach) * $dbu)}] \
-    [expr {round($gap_x1 * $dbu)}] [expr {round(($core_margin_y + $spine_middle + $line_height + $spine_channel_reach) * $dbu)}]]
-$channel setMaxDensity $spine_channel_density
 
 # Pins from the pin-order file
 proc port_bits {name} {
@@ -212,6 +217,7 @@ foreach bterm [$block getBTerms] {
 }
 
 source flow/scripts/scan_swap.tcl
+source flow/scripts/unit_region.tcl
 
 write_db $::env(FLOW_OUTPUT_DB)
 write_def $::env(FLOW_OUTPUT_DIR)/fdc.def
