@@ -5,6 +5,7 @@ SHELL := /bin/bash
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include eco/eco.mk
 include tests/tests.mk
 
 .PHONY: ci bench function signoff-early-check

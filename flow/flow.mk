@@ -41,7 +41,7 @@ FINAL_NETLIST = $(FDC_BUILD)/final/fdc.v
 FINAL_GDS = $(FDC_BUILD)/final/fdc.gds
 VIEWS = $(FDC_BUILD)/views
 
-.PHONY: unit-picture
+.PHONY: unit-picture release-views signoff-eco-run
 .PHONY: synth floorplan grid place detail cts repair groute droute final gds views picture clock-check clock-check-fails handoff signoff signoff-run signoff-scripts placed-picture equivalence early floorplan-check floorplan-check-fails power-sources flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
@@ -174,11 +174,27 @@ $(VIEWS)/fdc_%.lib $(VIEWS)/fdc_%.spef: $(FINAL_DB) $(VIEWS)/view.sdc flow/scrip
 
 $(VIEWS)/fdc.lef: $(VIEWS)/fdc_slow.lib
 
+# The abstract and the timing models as they are committed for the hand-off,
+# with the tool's header line replaced by the make target that writes them
+# $(call release_view,FROM,TO,REVISION,WHAT)
+define release_view
+	mkdir -p $(dir $(2))
+	head -1 $(1) | grep -q 'generated-by' || { echo "release: $(1) has no header line to replace"; exit 1; }
+	{ case $(2) in *.lib) echo "/* fdc, revision $(3): $(4), written by make views */";; \
+	    *) echo "# fdc, revision $(3): $(4), written by make views";; esac; tail -n +2 $(1); } > $(2)
+endef
+RELEASE = $(VIEWS)/release
+$(RELEASE)/fdc.lef: $(VIEWS)/fdc.lef
+	$(call release_view,$<,$@,A,abstract)
+$(RELEASE)/fdc_%.lib: $(VIEWS)/fdc_%.lib
+	$(call release_view,$<,$@,A,timing model at the $* corner)
+release-views: $(RELEASE)/fdc.lef $(RELEASE)/fdc_slow.lib $(RELEASE)/fdc_fast.lib
+
 # Plain constraints for the integrator, one file for each mode and corner,
 # with the port budgets resolved against the routed tree's mean arrival
 HANDOFF_RUNS = func_slow func_fast shift_slow shift_fast
-handoff: views $(FINAL_GDS) $(FINAL_NETLIST)
-	cp $(FINAL_NETLIST) $(FINAL_GDS) $(VIEWS)/
+handoff: views release-views $(FINAL_GDS) $(FINAL_NETLIST)
+	cp $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_DB) flow/pins/fdc.pins $(VIEWS)/
 	for run in $(HANDOFF_RUNS); do \
 	    mode=$${run%_*}; corner=$${run#*_}; \
 	    FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_INPUT_DB=$(FINAL_DB) FLOW_SPEF=$(VIEWS)/fdc_$$corner.spef \
@@ -194,22 +210,26 @@ $(FDC_BUILD)/final/fdc_units.png: $(FINAL_DEF) flow/scripts/unit_picture.tcl flo
 	grep -E '^(unit|unassigned):' $(@D)/unit_picture.log
 unit-picture: $(FDC_BUILD)/final/fdc_units.png
 
-# Clock insertion, skew, SRAM advance and clock slew on the final layout, in
+# Clock insertion, skew, SRAM advance and clock slew on a final layout, in
 # each mode at each corner. The four sessions run side by side.
+# $(call clock_check,DEF,VIEWS,CHECKS)
 CLOCK_CHECK_RUNS = func_slow func_fast shift_slow shift_fast
-clock-check: $(VIEWS)/fdc_slow.spef $(VIEWS)/fdc_fast.spef
-	mkdir -p $(FDC_BUILD)/checks
+define clock_check
+	mkdir -p $(3)
 	for run in $(CLOCK_CHECK_RUNS); do \
 	    mode=$${run%_*}; corner=$${run#*_}; \
-	    { FLOW_DEF=$(FINAL_DEF) FLOW_SPEF=$(VIEWS)/fdc_$$corner.spef FLOW_MODE=$$mode FLOW_CORNER=$$corner \
-	        $(LAYOUT_CHECK) flow/checks/clock_tree.tcl > $(FDC_BUILD)/checks/clock_$$run.log 2>&1; \
-	        echo $$? > $(FDC_BUILD)/checks/clock_$$run.status; } & \
+	    { FLOW_DEF=$(1) FLOW_SPEF=$(2)/fdc_$$corner.spef FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	        $(LAYOUT_CHECK) flow/checks/clock_tree.tcl > $(3)/clock_$$run.log 2>&1; \
+	        echo $$? > $(3)/clock_$$run.status; } & \
 	done; wait
 	status=0; for run in $(CLOCK_CHECK_RUNS); do \
-	    grep -E '^clock: .*insertion|FAIL' $(FDC_BUILD)/checks/clock_$$run.log; \
-	    grep '^clock check' $(FDC_BUILD)/checks/clock_$$run.log || status=1; \
-	    test "$$(cat $(FDC_BUILD)/checks/clock_$$run.status)" = 0 || status=1; \
+	    grep -E '^clock: .*insertion|FAIL' $(3)/clock_$$run.log; \
+	    grep '^clock check' $(3)/clock_$$run.log || status=1; \
+	    test "$$(cat $(3)/clock_$$run.status)" = 0 || status=1; \
 	done; exit $$status
+endef
+clock-check: $(VIEWS)/fdc_slow.spef $(VIEWS)/fdc_fast.spef
+	$(call clock_check,$(FINAL_DEF),$(VIEWS),$(FDC_BUILD)/checks)
 
 # The same check with limits it can't meet must fail
 clock-check-fails: $(VIEWS)/fdc_slow.spef
@@ -218,17 +238,25 @@ clock-check-fails: $(VIEWS)/fdc_slow.spef
 	    FLOW_MODE=func FLOW_CORNER=slow $(LAYOUT_CHECK) flow/checks/clock_tree.tcl > $(FDC_BUILD)/checks/clock_tight.log 2>&1
 	grep -E 'FAIL' $(FDC_BUILD)/checks/clock_tight.log | head -5
 
-# Sign-off: the level rebuilt to GDS, the sign-off command, then the
-# project's own scripts. Further scripts join signoff-scripts.
+# Sign-off: both revisions rebuilt to GDS, the ECO included, the sign-off
+# command on each configuration, then the project's own scripts on each.
+# Further scripts join signoff-scripts and signoff-eco-scripts.
 signoff-scripts: clock-check
 
-# The verdict is kept so that the own scripts run after a failed sign-off too.
+# The verdicts are kept so that the own scripts run after a failed sign-off
+# too. SIGNOFF_FLAGS may add --record.
+SIGNOFF_FLAGS ?=
 signoff-run: $(FINAL_GDS) handoff
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/fdc.toml --out build/signoff/fdc; echo $$? > build/signoff/fdc.status
+	$(SIGNOFF) run signoff/fdc.toml $(SIGNOFF_FLAGS) --out build/signoff/fdc; echo $$? > build/signoff/fdc.status
 
-signoff: signoff-run signoff-scripts
+signoff-eco-run: eco eco-handoff
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/fdc_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/fdc_eco; echo $$? > build/signoff/fdc_eco.status
+
+signoff: signoff-run signoff-scripts signoff-eco-run signoff-eco-scripts
 	test "$$(cat build/signoff/fdc.status)" = 0
+	test "$$(cat build/signoff/fdc_eco.status)" = 0
 
 $(FDC_BUILD)/detail/fdc.png: $(PLACED_DEF) flow/scripts/picture.tcl
 	FLOW_DEF=$(PLACED_DEF) FLOW_PICTURE=$@ $(PICTURE) flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }

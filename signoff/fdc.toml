@@ -15,6 +15,12 @@ sdc = ["flow/constraints/func.sdc", "flow/constraints/crossings.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc", "flow/constraints/crossings.sdc"]
 
+# The committed abstract and timing models of the hand-off against those
+# that make views has just written from this layout
+[[rebuilt]]
+committed = "handoff/revision_a/*"
+built = "build/fdc/views/release/*"
+
 # The flow platform's Liberty of this macro gives A_DOUT a capacitance limit
 # of 6.4e-14 pF, a limit in farads read as picofarads, so the kit's own views
 # stand in for it.

@@ -19,7 +19,9 @@ read_db $::env(FLOW_INPUT_DB)
 read_spef $::env(FLOW_SPEF)
 
 set ::clock_tree_built 1
-foreach sdc [dict get $mode_constraints $mode] {
+# FLOW_MODE_SDC names the mode's files where a revision has its own
+set mode_files [expr {[info exists ::env(FLOW_MODE_SDC)] ? $::env(FLOW_MODE_SDC) : [dict get $mode_constraints $mode]}]
+foreach sdc $mode_files {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
