@@ -112,7 +112,11 @@ proc port_buffers {pin} {
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     set chain {}
     for {set depth 0} {$depth < 16} {incr depth} {
-        set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        # Antenna diodes on the net are no loads of the chain
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
+            set iterm
+        }]
         set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
         if {$input} {
             if {[llength $loads] != 1 || [llength [$net getBTerms]] + [llength $drivers] != 1} break
