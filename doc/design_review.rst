@@ -54,7 +54,7 @@ Plan review
      - Re-registering the metrology handshake in the ECO overflows the FIFO, and the frozen tree has no ``met_clk`` leaf near the south edge.
      - serious
      - The ECO only rebuffers. Revision A's metrology ports are timed against 8.0 ns.
-     - revision A timing against 8.0 ns (the base constraints); revision B's bench with the FIFO held full is not built yet
+     - revision A timing against 8.0 ns (the base constraints); revision B's gate simulation in its sign-off runs every bench run on revision B's netlist, among them ``sets`` (a set waits in the full FIFO with ``met_tready`` low for 1,400 cycles) and ``pixreset`` (kernel writes wait behind reads with the FIFO full through a pixel reset)
    * - R8
      - At LANES = 4, lane 3 of beat 255 needs grid point 256, which the tile does not hold.
      - minor
@@ -103,3 +103,45 @@ Second review
      - serious
      - Column 255 completes in the cycle after beat (r+2, 255), with the east edge replicated.
      - ``random``: a stripe with a fixed row period T and idle cycles between rows, latency 2T + 10 checked on every column
+
+Clock structure review
+----------------------
+
+The ``pix_clk`` trunk and the SRAM branches are built by script ahead of and
+after the tree builder (see the specification, Clock tree). The cases below
+were worked through that structure before its first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - The tree builder treats the placed trunk as ordinary buffers and rebuilds it, or balances only the nets that it is given, so that the register trees behind the clock gates come out up to 1 ns later than those on the taps.
+     - serious
+     - The trunk and the band taps are dont_touch, and the builder runs from the pin through them, so that it balances every register and clock gate of both bands through the trunk. A first layout that named only the tap and gated nets to the builder left 1.6 ns of skew.
+     - ``make clock-check`` on the final layout: insertion and skew of every register, in both modes at both corners
+   * - C2
+     - The SRAM clock pins are taken off the clock while the builder runs. If the branch step left one of them off, that SRAM would be unclocked.
+     - serious
+     - The branch step connects every held pin to a buffer of its own, and the clock check counts the macro pins of each clock.
+     - ``make clock-check``: 16 macro pins on ``pix_clk``; sign-off's clocks check
+   * - C3
+     - An SRAM branch that is balanced with the registers leaves its inputs, which need up to 1.16 ns of hold at the slow corner, to hold buffers alone, and one that runs ahead by more than the skew budget fails the skew limit.
+     - serious
+     - The SRAM branches have fewer levels than the register tree and are padded with buffers of the tree's own kind toward 0.25 ns of advance, so the advance follows the corner as the tree does. The skew budget counts the advance.
+     - ``make clock-check``: each SRAM against its earliest launching register, at both corners
+   * - C4
+     - Timing repair after the tree resizes or moves cells of the trunk or of the SRAM branches, so that skew moves after the tree step.
+     - minor
+     - Trunk, taps, SRAM branch buffers and pads are dont_touch. The clock check runs on the final layout, not on the tree step.
+     - ``make clock-check`` on the final layout
+   * - C5
+     - Revision B's ECO would have to change the tree to reach the metrology registers from the south edge.
+     - none as stated
+     - Only the 35 stream pins move. ``met_clk`` keeps its pin and tree, and the metrology unit sits at the core centre on the metrology column, so no register moves and no leaf is added.
+     - revision B's sign-off: the frozen clock tree against the base

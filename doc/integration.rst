@@ -5,9 +5,12 @@ Integration notes
 its twelve SRAMs inside. The die is 2045.28 x 1288.98 um, with the long edges
 north and south, and the core stands 10.08 um in from the east and west edges
 and 11.34 um in from the north and south edges. The block draws nothing on
-TopMetal2, which belongs to the top. The figures below are those of the
-routed base revision (revision A); the ECO revision moves only the metrology
-stream to the south edge.
+TopMetal2, which belongs to the top. Two revisions are delivered. Revision A
+is the routed base, with the metrology stream on the north edge. Revision B
+is made from it by an ECO that moves the 35 metrology pins to the south edge
+in the same order, for the top's revised floorplan, and changes nothing else
+that the top sees. The figures below come from the layouts of commit 9a1b452
+(run records Closure of revision A and Revision B by ECO).
 
 Pins
 ----
@@ -16,7 +19,7 @@ Signal pins sit on the die edge. Buses run from bit 0 upward, west and east
 edges from south to north, the north edge from west to east.
 
 =======================  =====  ======  ======================  =====
-Pins                     Edge   Layer   Position (um)           Pitch
+Pins, revision A         Edge   Layer   Position (um)           Pitch
 =======================  =====  ======  ======================  =====
 ``pix_in_valid``,        west   Metal3  y 578.34 to 706.86      3.78
 ``pix_in_sos``,
@@ -43,8 +46,24 @@ Pins                     Edge   Layer   Position (um)           Pitch
 The pixel streams face each other across the spine (the rasterizer on the
 west, the formatter on the east), and every north pin stands in the
 metrology column's pin gap, in the order of the table. ``pix_clk`` is at
-x = 1085.28 um and ``met_clk`` at x = 1088.64 um. The exact placement of
-every pin is in ``flow/pins/fdc.pins`` and in the abstract.
+x = 1085.28 um and ``met_clk`` at x = 1088.64 um. The order of revision A is
+``flow/pins/fdc.pins``.
+
+In revision B the metrology stream stands in the south pin gap, the same x
+range as the north one, and every other pin keeps its place:
+
+=======================  =====  ======  ======================  =====
+Pins, revision B         Edge   Layer   Position (um)           Pitch
+=======================  =====  ======  ======================  =====
+``met_tvalid``,          south  Metal2  x 1061.28 to 1224.48    4.80
+``met_tlast``,
+``met_tready``,
+``met_tdata[31:0]``
+=======================  =====  ======  ======================  =====
+
+The remaining 22 north pins stay where revision A has them, with gaps where
+the stream's pins were. The order of revision B is ``eco/pins/fdc.pins``,
+and the abstract of each revision holds every pin's shape.
 
 Supplies
 --------
@@ -59,34 +78,45 @@ west over the block, ``VDD`` and ``VSS`` alternating, each net every 151.2 um
 (``VDD`` at y = 37.8 um + k x 151.2 um, ``VSS`` 75.6 um above it), and feeds
 each net at the crossings of its own straps with the block's pins (243
 points for ``VDD``, 216 for ``VSS``). At the workload's power the block then
-drops 0.66 mV on ``VDD`` and 0.56 mV on ``VSS`` (0.05% of 1.2 V). The 2%
-limit of each rail is divided between the levels, so a top with a coarser
-strap pitch must add its own drop to these figures.
+drops 0.70 mV on ``VDD`` and 0.85 mV on ``VSS`` (0.07% of 1.2 V, sign-off
+run of revision A). The 2% limit of each rail is divided between the levels:
+the block takes under 0.1%, so the top's grid and package may take up to
+1.9% down to the block's pins. A top with a coarser strap pitch than the one
+assumed here must add the difference to the block's figure.
 
 Clocks and port budgets
 -----------------------
 
-Both clocks enter on the north edge and are buffered inside the block. The
+Both clocks enter on the north edge, in both revisions, and are buffered
+inside the block: ``pix_clk`` on a trunk down the metrology column to the
+core centre, where it branches to the register trees and the SRAMs. The
 top's tree must allow for the block's insertion delay, measured on the
 extracted layout by ``flow/checks/clock_tree.tcl``:
 
-=========  ======  =============  =====  =============
-Clock      Corner  Insertion, ns  Skew,  SRAM ahead,
-                                  ns     ns
-=========  ======  =============  =====  =============
-pix_clk    slow    1.88           0.51   0.09 to 0.36
-pix_clk    fast    0.81           0.24   0.02 to 0.17
-met_clk    slow    0.88           0.03
-met_clk    fast    0.37           0.01
-=========  ======  =============  =====  =============
+=========  ========  ======  =============  =====  =============
+Clock      Revision  Corner  Insertion, ns  Skew,  SRAM ahead,
+                                            ns     ns
+=========  ========  ======  =============  =====  =============
+pix_clk    A         slow    1.847          0.466  0.06 to 0.24
+pix_clk    A         fast    0.770          0.172  0.02 to 0.09
+pix_clk    B         slow    1.854          0.468  0.06 to 0.24
+pix_clk    B         fast    0.772          0.173  0.02 to 0.09
+met_clk    A         slow    1.038          0.040
+met_clk    A         fast    0.438          0.015
+met_clk    B         slow    1.054          0.089
+met_clk    B         fast    0.423          0.028
+=========  ========  ======  =============  =====  =============
 
 Skew counts every register and SRAM clock pin, and each SRAM is clocked
-ahead of the registers that launch into it.
+ahead of the registers that launch into it. The mean arrival of the
+registers, which the port budgets count from, is 1.64 ns for ``pix_clk`` and
+0.94 ns for ``met_clk`` at the slow corner, and 0.69 ns and 0.38 ns at the
+fast one.
 
-Port budgets count from the mean clock arrival of the block's registers, so
-the top's delay outside a port is taken against that arrival, not against
-the clock pin. Every port is timed with an ``sg13g2_buf_4`` driver and a
-30 fF load.
+Port budgets count from that mean arrival, so the top's delay outside a port
+is taken against it, not against the clock pin. Every port is timed with an
+``sg13g2_buf_4`` driver and a 30 fF load. Both revisions carry the same
+budgets:
 
 ================================  ====================  ====================
 Ports                             Mode func             Mode shift (20 ns)
@@ -99,42 +129,58 @@ Ports                             Mode func             Mode shift (20 ns)
 ``scan_in``, ``scan_out``         bounded at 7.0 ns     8.0 ns
 ================================  ====================  ====================
 
-The base layout is held to the ECO's pixel budgets (3.6 ns in, 3.9 ns out)
-and to the ECO's 8.0 ns on the metrology stream, which leaves room for the
-route from either edge. The specification's own budgets are 2.9 ns and
-7.2 ns.
+These are the ECO's figures. Revision A is held to them as well, rather than
+to the specification's own 2.9 ns on the pixel ports and 7.2 ns on the
+metrology stream, so that the ECO needs no cell change for the budgets. The
+metrology unit sits at the core centre, so the stream meets 8.0 ns from
+either edge: its worst setup slack is 5.16 ns from the north pins of
+revision A and 4.39 ns from the south pins of revision B at the slow corner.
 
 Hand-off views
 --------------
 
-``make handoff`` writes these into ``build/fdc/views``:
+``make handoff`` writes revision A's views into ``build/fdc/views`` and
+``make eco-handoff`` revision B's into ``build/eco/views``:
 
-====================  =====================================================
-File                  Contents
-====================  =====================================================
-``fdc.gds``           Layout, the kit's cell and SRAM layouts merged in
-``fdc.lef``           Abstract: pins, obstructions over every used layer
-``fdc_slow.lib``      Timing model at 1.08 V, 125 C
-``fdc_fast.lib``      Timing model at 1.32 V, -40 C
-``fdc.v``             Routed netlist, without fill cells
-``fdc_slow.spef``,    Extracted parasitics, one per corner
+=============================  ==============================================
+File                           Contents
+=============================  ==============================================
+``fdc.odb``                    Routed database
+``fdc.gds``                    Layout, the kit's cell and SRAM layouts merged
+``fdc.lef``                    Abstract: pins, obstructions over every used
+                               layer
+``fdc_slow.lib``               Timing model at 1.08 V, 125 C
+``fdc_fast.lib``               Timing model at 1.32 V, -40 C
+``fdc.v``                      Routed netlist, without fill cells
+``fdc_slow.spef``,             Extracted parasitics of each corner
 ``fdc_fast.spef``
-``fdc_func.sdc``,     Constraints of each mode
-``fdc_shift.sdc``
-====================  =====================================================
+``fdc_MODE_CORNER.sdc``        Plain constraints of ``func`` and ``shift`` at
+                               the slow and the fast corner
+``fdc.pins``                   The revision's pin-order file
+=============================  ==============================================
 
 Each timing model is written in a session with only its own corner loaded,
 and from constraints without the driving cells of the inputs, so that the
 clock-to-output and the hold checks of the fast model are the fast corner's
-own. The kit's extraction rules carry one nominal model, so both SPEF files
-hold the same parasitics. Figures of the SRAMs rest on the kit's Liberty
-views.
+own. Each SPEF is the kit's extraction with the capacitance of its corner
+(1.12 times nominal at the slow corner, 0.88 at the fast one), as sign-off
+extracts. The plain constraints need no script: every port delay there is a
+number, the budget plus the mean register arrival of that corner for an
+input and the budget minus it for an output, taken against the clock at its
+port. Timed flat against the block's own tree, they give the same port
+slack as the block's constraints to within about 5% of the mean arrival,
+because those apply the derates to the arrival at a register pin. The
+abstracts and timing models of both revisions are also committed under
+``handoff/``. Figures of the SRAMs rest on the kit's Liberty views.
 
 Routing over the block
 ----------------------
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 grid, so the top must route nothing on those layers over the die. TopMetal2
-is free for the top. Where the top's TopMetal2 lines are wider than 5 um and
+is free for the top, and the top owns it. Metal fill and the density rules
+were not checked on the block: the block's GDS has cell fill only, and the
+top must fill every layer, the block's area included, and check density on
+the whole chip. Where the top's TopMetal2 lines are wider than 5 um and
 run side by side for more than 50 um, they need 5 um of space between them
 (rule TM2.bR of the kit), power straps and rings included.

@@ -204,18 +204,23 @@ Floorplan
 ---------
 
 The die is a 1.6:1 rectangle with its long edges north and south. The
-starting utilization of 54% is the standard-cell area of the scan-inserted
-netlist plus the macro area, over the core area, at the floorplan. The flow
-computes the core from the netlist, so the figures below are recomputed at
-each synthesis, and the run records hold the values of each run.
+outline was fixed at the RTL freeze, where 54% starting utilization (the
+standard-cell area of the scan-inserted netlist plus the macro area, over the
+core area) gave a core of 4,219 sites by 335 rows, 2025.12 x 1266.30 um, and a
+die of 2045.28 x 1288.98 um (2.636 mm2). The floorplan takes these figures as
+they stand, and the floorplan target check holds the die, the core and the
+ratio to them.
 
 The macros stand in three rows. The kernel banks and two height tiles form
 rows N and S on the core's north and south edges, and the line buffers with
 the other two height tiles form a spine in the middle, back to back. Macros
 are placed only in R0 and MX, so their pins always face a logic band. Between
-the rows lie two logic bands, N and S, each holding two lanes. The west end of
-the spine holds the input registers and the window, and the east end the
-output registers, so both bands meet there.
+the rows lie two logic bands, N and S. The input registers sit at the west
+end of the spine and the output registers at its east end, where both bands
+meet. The placer puts the window, which feeds all four lanes, in band S next
+to the channel, and the classifier, the FIFO and ``cfg`` in band N west of
+the column, and it spreads the lanes over both bands as the window's buses
+pull them (run record Closure of revision A shows the placement by unit).
 
 ::
 
@@ -230,12 +235,24 @@ output registers, so both bands meet there.
    +-----------------------------------------------------------------+
 
 The pin gaps in rows N and S and the channel in the spine line up as one
-metrology column, and the metrology unit sits on it halfway between the north
-and south edges, so its paths are about equally long whether its pins are on
-the north edge or, after the planned ECO, on the south edge. Only Metal5
-crosses the macros, so vertical routes use the gaps, which get soft blockages
-to keep logic out of their mouths. The north pin gap holds 57 pins and is at
-least 150 um wide.
+metrology column, and the metrology unit (``met_decoder``) sits on it halfway
+between the north and south edges, so its paths are about equally long
+whether its pins are on the north edge or, after the planned ECO, on the
+south edge. An inclusive region of 180 x 160 um at the core centre holds its
+registers and their input logic there. Only Metal5 crosses the macros, so
+vertical routes use the gaps, which get soft blockages to keep logic out of
+their mouths. The north pin gap holds 57 pins and is at least 150 um wide.
+
+Every bus between the bands crosses the spine, most of them in the channel:
+the read data of the north-facing line buffers on its way to the window, and
+the window's sums on their way to the lanes of band N. The routes turn at the
+channel's mouths, next to the read ports of LB1 and LB3 and in the step that
+the shorter height tile HT3 leaves beside LB0, and that is where the global
+route ran short of tracks. The channel above and below the metrology region,
+and 40 um into each band round both mouths, is therefore held to 40% cell
+density, so that the cells leave the turning routes their tracks. The region
+itself carries no density limit, because the detailed placer reads such a
+limit as a blockage for the region's members.
 
 Power grid
 ----------
@@ -252,12 +269,69 @@ Clock tree
 ----------
 
 ``pix_clk`` enters in the north pin gap and runs down the metrology column to
-the core centre before it branches to both bands and the macro rows, which
-keeps the trunk short. With a fanout limit of 8 and several thousand sinks the
-tree has five levels, estimated at 2.3 to 2.9 ns of insertion delay against
-the limit of 3.0 ns. ``met_clk`` serves only the metrology unit and the write
-side of the FIFO. Insertion delay stays at or below 3.0 ns and skew at or
-below 0.6 ns, at every corner.
+the core centre on a placed trunk of three ``sg13g2_buf_16`` stages, at most
+300 um apart. At the centre the trunk feeds one tap for each logic band,
+placed on the column halfway up the band, and one branch buffer for each
+macro row. Every clock gate is first moved to the centre of the registers
+that it clocks, because the placer puts a gate beside the logic of its
+enable, which for a line buffer's read slots lies across the spine from the
+registers. The tree builder then grows the register trees below the two
+taps, with leaves of at most eight sinks, and it balances every register and
+clock gate of both bands, the branches behind the gates included, through
+the trunk. The trunk and the taps are kept as they are placed (design review
+C1).
+
+The SRAM clock pins are held off the clock while the builder runs. Each SRAM
+then gets an ``sg13g2_buf_8`` beside its clock pins, fed from its row's
+branch buffer through repeaters at most 150 um apart, so that the branch is
+made of cells like the register tree and follows it across the corners. The
+SRAM inputs need up to 1.16 ns of hold at the slow corner. A lead of the SRAM
+clock on the registers that launch into it takes part of that off the hold
+buffers, but it counts in full against the skew limit, so the lead is kept
+small. Each SRAM buffer gets buffers in front of it until it leads the
+earliest launching register by about 0.15 ns at the slow corner, unless its
+lead on the latest register would then pass 0.40 ns or its lead at the fast
+corner fall under 0.09 ns, all on estimated wires. An SRAM clock must never
+arrive after the registers that launch into it. ``met_clk`` serves only the
+metrology unit and the write side of the FIFO, and gets the builder's own
+tree from its pin. Insertion delay stays at or below 3.0 ns and skew at or
+below 0.6 ns, in both modes at every corner.
+
+Skew is measured over the registers and the SRAM clock pins of each clock,
+midway between the early and the late arrival, so the SRAM lead is part of
+it. The budget of 0.5 ns keeps 0.1 ns of the 0.6 ns limit for the ECO and for
+the spread between placements:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Share
+     - Budget
+     - Set by
+   * - Register spread
+     - 0.25 ns
+     - the tree builder, bound to 0.15 ns on its own estimate, with the gated branches and the far ends of the bands
+   * - SRAM lead on the registers
+     - 0.20 ns
+     - the branch step's lead of 0.15 ns on the earliest launching register, which routing moves by up to 0.05 ns
+   * - Routing and extraction
+     - 0.05 ns
+     - the final layout against the tree step
+   * - Total
+     - 0.50 ns
+     -
+   * - Reserve to the limit
+     - 0.10 ns
+     - the ECO and the spread between placements
+
+On the base layout the extracted skew is 0.466 ns at the slow corner and
+0.172 ns at the fast one (run record Closure of revision A). A second
+placement of the same netlist, drawn with another seed, came out at
+0.618 ns at the slow corner, because its tree builder left 0.30 ns between
+registers where its bound is 0.15 ns. That placement would miss the limit,
+so the budget is shown to hold only for the base, whose tree the ECO
+freezes.
 
 Timing budgets
 --------------

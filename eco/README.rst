@@ -109,6 +109,6 @@ cells moved as well) it fails as it should::
 Figures
 -------
 
-The figures of revision B on the base of commit 5da8ec4 are in the run
+The figures of revision B on the base of commit 9a1b452 are in the run
 record Revision B by ECO, with the timing before and after per mode and
 corner.

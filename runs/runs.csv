@@ -12,4 +12,18 @@ well-spacing,2026-12-25,before 79e9960,final,0.445,0.000,0.018,6,0,1446463,macro
 sram-nearest-net,2026-12-25,79e9960,final,0.317,0.000,0.040,12,0,1449590,each SRAM buffer fed from the nearest pix_clk net with room in its arrival window; skew 0.546 ns; the layout of the second full sign-off run
 setup-margin,2026-12-25,2968ce0,final,0.818,0.000,0.061,7,0,1455018,setup repaired toward 0.6 and 0.5 ns for sign-off's larger RC; kept delay cells on scan_in for shift hold; sign-off slack 30 of 30 at 0.766 ns setup and 0.052 ns hold
 signoff-final,2026-12-25,2968ce0,final,0.818,0.000,0.061,7,0,1455018,whole sign-off on setup-margin after the shift reset crossing entry was dropped: SIGNOFF PASS (setup slack 0.766 ns and hold 0.052 ns at sign-off; DRC and LVS pass)
-placed-ci,2026-12-25,f5cc919,detail,0.000,0.000,,,,1427280,make ci on a clean clone: placed slow-corner timing with ideal clocks met (within the stage's 5% target of -0.36 ns); equivalence, early sign-off and floorplan targets pass
+placed-ci,2026-12-25,f5cc919,detail,0.000,0.000,,,,1427280,make ci on a clean clone: placed slow-corner timing with ideal clocks met (within the stage's 5% target of -0.36 ns); equivalence; early sign-off and floorplan targets pass
+trial1,2026-12-25,before 614a155,groute,0.577,0.000,0.100,18,,1470506,tree builder given only the band taps and the gated nets: 1.64 ns of pix_clk skew on estimated wires; metrology region in the channel with no density limit
+trial2,2026-12-25,before 614a155,groute,0.514,0.000,0.052,37,,1458114,height tiles in line with the line buffers' pin edges; overflow at the channel's mouths grew
+trial4,2026-12-25,before 614a155,final,0.729,0.000,0.015,2,0,1467556,tree builder from the pin through the kept trunk (skew 0.42 ns extracted); channel mouths at 50% density
+trial6,2026-12-25,before 614a155,final,0.755,0.000,0.022,1,0,1464522,channel above and below the metrology region and its mouths at 40%; skew 0.43 ns but a line buffer's clock 19 ps late at the fast corner
+trial8,2026-12-25,before 614a155,final,0.848,0.000,0.031,1,0,1466235,SRAM padding stops at a fast-corner lead; skew 0.533 ns at slow
+trial9,2026-12-25,before 614a155,final,0.547,0.000,0.029,1,0,1476176,SRAM padding also stops at a skew cap; skew 0.439 ns; a line buffer 18 ps late at fast
+trial11,2026-12-25,before 614a155,final,0.518,0.000,0.039,1,0,1471284,repeaters every 300 um on the SRAM branches; skew 0.455 ns slow and 0.189 ns fast; every SRAM ahead
+t13,2026-12-25,before 614a155,groute,0.495,0.000,0.083,3,,1460590,aligned height tiles with the density limits
+trial10,2026-12-25,before 614a155,final,0.501,0.000,0.051,1,0,1453570,setup margins 0.15 and 0.05 ns: -1.35 ns on the global routes that repair could not recover
+m6,2026-12-25,f5c4096 with margins 0.6 and 0.5,final,0.798,0.000,0.036,5,0,1462590,old setup margins on the closure flow: 7539 um2 and 0.77 mW more than 0.3 and 0.1
+ex,2026-12-25,f5c4096 with an exclusive region,final,0.483,0.000,0.046,10,0,1452246,metrology region exclusive
+second-placement,2026-12-25,f5c4096 with placement seed 2,final,0.413,0.000,0.042,2,0,1452632,second placement: pix_clk skew 0.618 ns at slow (fails 0.5 and 0.6) and 0.208 ns at fast
+closure-base,2026-12-25,f5c4096,final,0.694,0.000,0.042,1,0,1455051,the base of revision B: skew 0.466 ns slow and 0.172 ns fast; overflow 1 track in HT3's step
+closure-1,2026-12-25,f5c4096,signoff,0.713,0.000,0.067,1,0,1455051,whole sign-off of closure-base in the working tree: SIGNOFF PASS
