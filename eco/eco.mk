@@ -86,6 +86,7 @@ $(ECO_VIEWS)/fdc_%.lib $(ECO_VIEWS)/fdc_%.spef: $(ECO_DB) $(ECO_VIEWS)/view.sdc 
 	    $(LAYOUT) flow/scripts/views.tcl > $(ECO_VIEWS)/views_$*.log 2>&1 || { tail -20 $(ECO_VIEWS)/views_$*.log; exit 1; }
 
 $(ECO_VIEWS)/fdc.lef: $(ECO_VIEWS)/fdc_slow.lib
+	test -f $@
 
 eco-views: $(ECO_VIEWS)/fdc.lef $(ECO_VIEWS)/fdc_slow.lib $(ECO_VIEWS)/fdc_fast.lib
 

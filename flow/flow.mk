@@ -172,7 +172,10 @@ $(VIEWS)/fdc_%.lib $(VIEWS)/fdc_%.spef: $(FINAL_DB) $(VIEWS)/view.sdc flow/scrip
 	FLOW_CORNER=$* FLOW_INPUT_DB=$(FINAL_DB) FLOW_VIEW_SDC=$(VIEWS)/view.sdc FLOW_OUTPUT_DIR=$(VIEWS) \
 	    $(LAYOUT) flow/scripts/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
 
+# The slow session writes the abstract too. The check is a recipe so that
+# make reads the abstract's new date and remakes what depends on it.
 $(VIEWS)/fdc.lef: $(VIEWS)/fdc_slow.lib
+	test -f $@
 
 # The abstract and the timing models as they are committed for the hand-off,
 # with the tool's header line replaced by the make target that writes them
