@@ -27,3 +27,7 @@ ex,2026-12-25,f5c4096 with an exclusive region,final,0.483,0.000,0.046,10,0,1452
 second-placement,2026-12-25,f5c4096 with placement seed 2,final,0.413,0.000,0.042,2,0,1452632,second placement: pix_clk skew 0.618 ns at slow (fails 0.5 and 0.6) and 0.208 ns at fast
 closure-base,2026-12-25,f5c4096,final,0.694,0.000,0.042,1,0,1455051,the base of revision B: skew 0.466 ns slow and 0.172 ns fast; overflow 1 track in HT3's step
 closure-1,2026-12-25,f5c4096,signoff,0.713,0.000,0.067,1,0,1455051,whole sign-off of closure-base in the working tree: SIGNOFF PASS
+eco-closure,2026-12-25,9a1b452,final,0.692,0.000,0.041,,0,1455073,revision B by make eco on closure-base: 35 pins south; 35 port buffers moved and 3 removed (38 of 37177 cells; 0.10%); metrology setup 4.388 ns from the south
+clean-checkout,2026-12-25,64ba777,signoff,0.713,0.000,0.067,1,0,1455051,make signoff on a fresh clone: revision A SIGNOFF PASS and its own scripts pass; revision B in runs/signoff-clean.rst
+release-a,2026-12-25,64ba777,signoff,0.713,0.000,0.067,1,0,1455051,signoff run --release of fdc: SIGNOFF PASS (31 passed)
+release-b,2026-12-25,64ba777,signoff,0.711,0.000,0.067,,0,1455073,signoff run --release of fdc_eco: SIGNOFF PASS (32 passed)

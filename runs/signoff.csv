@@ -13,3 +13,18 @@ fdc,setup_slack_ns,0.766083
 fdc,synth_cells,29783
 fdc,timed_endpoints,18048
 fdc,wire_length_um,2.48171e+06
+fdc_eco,bench_mpixel_per_s,560.07
+fdc_eco,cell_area_um2,584721
+fdc_eco,core_area_um2,2.56441e+06
+fdc_eco,die_area_um2,2.63633e+06
+fdc_eco,eco_cell_share,0.001022
+fdc_eco,excepted_endpoints,600
+fdc_eco,exceptions,15
+fdc_eco,hold_slack_ns,0.066656
+fdc_eco,max_delays_ns,7
+fdc_eco,period_ns,7.142
+fdc_eco,power_mw,77.9844
+fdc_eco,setup_slack_ns,0.710854
+fdc_eco,synth_cells,29783
+fdc_eco,timed_endpoints,18048
+fdc_eco,wire_length_um,2.45711e+06
