@@ -1,18 +1,18 @@
 name,figure,value
 fdc,bench_mpixel_per_s,560.07
-fdc,cell_area_um2,584721
+fdc,cell_area_um2,584754
 fdc,core_area_um2,2.56441e+06
 fdc,die_area_um2,2.63633e+06
 fdc,excepted_endpoints,600
 fdc,exceptions,15
-fdc,hold_slack_ns,0.052261
+fdc,hold_slack_ns,0.066605
 fdc,max_delays_ns,7
 fdc,period_ns,7.142
-fdc,power_mw,77.3572
-fdc,setup_slack_ns,0.766083
+fdc,power_mw,77.848
+fdc,setup_slack_ns,0.713473
 fdc,synth_cells,29783
 fdc,timed_endpoints,18048
-fdc,wire_length_um,2.48171e+06
+fdc,wire_length_um,2.4341e+06
 fdc_eco,bench_mpixel_per_s,560.07
 fdc_eco,cell_area_um2,584721
 fdc_eco,core_area_um2,2.56441e+06

@@ -7,78 +7,102 @@ turns the defocus into one of 64 focus classes and applies that class's 5x5
 deconvolution kernel, and passes the result to the mirror-array formatter with
 a fixed latency of 522 cycles. Height tiles and configuration arrive on a
 32-bit AXI4-Stream on the 62.5 MHz metrology clock. The block is `fdc`, in
-IHP SG13G2, about 35,000 placed cells and twelve SRAM macros, closed flat as
-one level.
+IHP SG13G2, with twelve SRAM macros, closed flat as one level. It ships in two
+revisions: A, the routed base with the metrology stream on the north edge,
+and B, made from A by an ECO that moves the stream to the south edge.
 
-![Routed layout of fdc, revision A](runs/setup-margin.png)
+![Routed layout of fdc, revision A](runs/closure-layout.png)
 
 ## Targets and results
 
-The figures come from the runs named in the last column, whose records are in
-`runs/` (`runs/runs.csv` gives each run's commit). Timing is sign-off's, on
-extracted parasitics, with 5% OCV and the 0.2 ns setup and 50 ps hold
-uncertainty.
+Timing is sign-off's, on extracted parasitics, with 5% OCV and the 0.2 ns
+setup and 50 ps hold uncertainty, in both modes at every corner. The figures
+of both revisions come from the whole sign-off runs of `make signoff` on a
+clean checkout of commit 64ba777 (run record `runs/signoff-clean.rst`),
+except where the last column names another run of `runs/`.
 
-| Target | Specification | Measured | Run (commit) |
-|---|---|---|---|
-| Pixel clock, slow corner with OCV | 7.142 ns (140 MHz) | setup slack +0.766 ns, every mode and corner | signoff-final (2968ce0) |
-| Hold, slow and fast corners | slack 0 or more | +0.052 ns, every mode and corner | signoff-final (2968ce0) |
-| Metrology clock | 16 ns, asynchronous | met, in the slack above | signoff-final (2968ce0) |
-| Scan shift | 20 ns, both clocks | met, in the slack above | signoff-final (2968ce0) |
-| Pixel in, west | 2.9 ns input delay (3.6 after ECO) | constrained and met at 3.6 ns | signoff-final (2968ce0) |
-| Pixel out, east | 2.9 ns output delay (3.9 after ECO) | constrained and met at 3.9 ns | signoff-final (2968ce0) |
-| Metrology stream | 7.2 ns in and out (8.0 after ECO) | constrained and met at 8.0 ns | signoff-final (2968ce0) |
-| Throughput | 560 Mpixel/s | 560.07 Mpixel/s (bench workload) | make ci bench run (f5cc919) |
-| Pixel latency | two rows plus 12 cycles (524) | 522 cycles, every beat at its completion cycle plus 9 | make ci bench run (f5cc919) |
-| Clock insertion delay | 3.0 ns or less | 1.882 ns pix_clk, 0.880 ns met_clk (slow) | signoff-final (2968ce0) |
-| Clock skew, macros included | 0.6 ns or less | 0.510 ns pix_clk, 0.028 ns met_clk (slow) | signoff-final (2968ce0) |
-| Outline | 1.6:1, long edges north and south | core 2025.12 x 1266.30 um (1.599:1), die 2045.28 x 1288.98 um | frozen RTL (31c597c) |
-| Starting utilization | 54% | 53.95% at the floorplan | frozen RTL (31c597c) |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held by the floorplan target check and sign-off's routing check | signoff-final (2968ce0) |
-| Static IR drop | 2% per rail | 0.05% on VDD and VSS | signoff-final (2968ce0) |
-| DRC and LVS | no marker, no waiver | pass | signoff-final (2968ce0) |
-| Power (workload) | none | 77.4 mW | signoff-final (2968ce0) |
-| Sign-off, revision A | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | signoff-final (2968ce0) |
-
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Pixel clock, 7.142 ns (140 MHz) | setup slack 0 or more | +0.713 ns | +0.711 ns | clean checkout |
+| Hold | slack 0 or more | +0.067 ns | +0.067 ns | clean checkout |
+| Metrology clock, 16 ns; scan shift, 20 ns | met | met, in the slack above | met, in the slack above | clean checkout |
+| Pixel in, west | 2.9 ns input delay (3.6 after ECO) | constrained and met at 3.6 ns | constrained and met at 3.6 ns | clean checkout |
+| Pixel out, east | 2.9 ns output delay (3.9 after ECO) | constrained and met at 3.9 ns | constrained and met at 3.9 ns | clean checkout |
+| Metrology stream | 7.2 ns in and out (8.0 after ECO) | met at 8.0 ns, 5.16 ns of slack from the north | met at 8.0 ns, 4.39 ns of slack from the south | eco (flow's extraction) |
+| Throughput | 560 Mpixel/s | 560.07 Mpixel/s (bench workload) | same RTL | clean checkout |
+| Pixel latency | two rows plus 12 cycles (524) | 522 cycles | 522 cycles | clean checkout |
+| Clock insertion delay | 3.0 ns or less | pix_clk 1.847 / 0.770 ns (slow / fast) | 1.854 / 0.772 ns | clean checkout, own clock check |
+| Clock skew, SRAMs included | 0.6 ns, 0.5 ns kept as the budget | pix_clk 0.466 / 0.172 ns | 0.468 / 0.173 ns | clean checkout, own clock check |
+| Cells | about 32,000 placed (limit's ceiling 64,000) | 29,795 synthesized, 37,182 placed | 37,179 placed | clean checkout |
+| ECO changes | at most 4% of standard cells | | 38 of 37,177 (0.10%) | eco |
+| Outline | 1.6:1, fixed at the freeze | die 2045.28 x 1288.98 um (2.636 mm2), core 1.599:1 | unchanged | clean checkout |
+| Global-route overflow | none | 1 track on 1 gcell edge (pending) | 4 tracks in the south-pin trial (pending) | closure-base, eco |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held | held | clean checkout |
+| Static IR drop | 2% per rail | 0.07% | 0.07% | clean checkout |
+| DRC and LVS | no marker, no waiver | pass | pass | clean checkout |
+| Power (workload) | none | 77.8 mW | 78.0 mW | clean checkout |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (clean checkout); release run SIGNOFF PASS | SIGNOFF PASS, 30 passed (clean checkout); release run SIGNOFF PASS, 32 passed | clean checkout, release |
 
 ## Status
 
-Revision A of `fdc` is **signed off**: a whole `signoff run signoff/fdc.toml`
-gave SIGNOFF PASS on the `setup-margin` layout (flow at commit 2968ce0, RTL
-frozen at 31c597c, sign-off configuration at commit c743138), and the project's own scripts passed on the same
-layout (`runs/signoff-final.rst`). The ECO revision B is not built, so the
-requirements' hand-off of both revisions is not complete.
+Revision A is **signed off**: `make signoff` on a clean checkout of commit
+64ba777 gave SIGNOFF PASS for `signoff/fdc.toml` (29 checks passed, 5 not
+applicable) and every own script passed on it, and `signoff run --release`
+gave SIGNOFF PASS on the same layout (`runs/signoff-clean.rst`). It is the
+base database of the ECO. Revision B is **signed off** by its release run, SIGNOFF PASS for
+`signoff/fdc_eco.toml` (32 checks passed, 2 not applicable), and its own
+scripts passed: clock check, scan shift through all eight chains, four-state
+reset and latency (`runs/eco.rst`). The clean checkout's `make signoff` gave SIGNOFF PASS for it too (30 checks passed, 4 not applicable), and its own scripts passed there; the whole `make signoff` ended with exit 0. The ECO changes 38 of 37,177
+standard cells (0.10%) against the 4% allowance.
 
 Closed:
 - Specification (`doc/specification.rst`, `doc/interface.rst`), the design
-  review with every finding and its cover (`doc/design_review.rst`), and the
-  integration notes (`doc/integration.rst`).
-- RTL of every unit at full size, `LANES` = 4 (`runs/lanes.rst`), frozen at
-  commit 31c597c. The testbench's eleven runs pass, coverage is 99.3% of
-  lines and 98.8% of branches, and the mutant check catches 30 of 30 and 17 of
-  20 control mutants.
-- The flow from synthesis to GDS, with the floorplan, pins, power grid, scan
-  chains and clock tree by script, and `make signoff`.
-- The project's own scripts: clock insertion and skew, scan shift through all
-  eight chains of the routed netlist, the four-state reset simulation, pixel
-  latency and the floorplan targets, each seen failing once on a bad input.
+  review with every finding and its cover, the clock structure's cases
+  included (`doc/design_review.rst`), and integration notes for both
+  revisions (`doc/integration.rst`).
+- RTL of every unit at full size, `LANES` = 4, frozen at commit 31c597c. The
+  testbench's eleven runs pass, coverage is 99.3% of lines and 98.8% of
+  branches, and the mutant check catches 30 of 30 and 17 of 20 control
+  mutants.
+- The flow from synthesis to GDS, with the fixed outline, floorplan, pins,
+  power grid, scan chains, the `pix_clk` trunk and the SRAM clock branches by
+  script, timing and repair in both modes at both corners with sign-off's
+  wire capacitance (`runs/closure.rst`).
+- Revision B by a scripted ECO on the routed base (`eco/`, `runs/eco.rst`),
+  with its own sign-off configuration `signoff/fdc_eco.toml`.
+- Hand-off of both revisions by `make handoff` and `make eco-handoff`:
+  database, GDS, abstract, Liberty at both corners, netlist, SPEF at both
+  corners, plain SDC per mode and corner, pin-order file. The abstracts and
+  timing models are committed in `handoff/` and compared by sign-off.
+- The project's own scripts on both revisions: clock insertion and skew, scan
+  shift through all eight chains, the four-state reset simulation, pixel
+  latency, and on revision A the floorplan targets, each seen failing once on
+  a bad input.
 
-Open, weak or not run:
-- The ECO (revision B: metrology pins on the south edge, the ECO budgets,
-  `signoff/fdc_eco.toml` with its `[frozen]` table, the cell count against the
-  4% allowance) is not started.
-- The specification's limits plan 64,000 cells where the requirements plan
-  about 32,000 (listed in `signoff/pending`).
-- pix_clk skew is 0.510 ns against 0.6 ns and has moved by about 0.1 ns
-  between placements; some SRAM clocks lead their launching registers by less
-  than the preferred 0.2 ns (none lags).
+Open, weak or not run (`signoff/pending` holds the first two):
+- pix_clk skew on a second placement of the netlist is 0.618 ns at the slow
+  corner, over the 0.5 ns target and the 0.6 ns limit; the base, whose tree
+  the ECO freezes, has 0.466 ns.
+- The global route of the base ends 1 track over the adjusted capacity on one
+  gcell edge, and the trial with the south pins 4 tracks; the detailed routes
+  are clean.
 - Three mutants survive that no legal input shows at the ports
   (`tb/README.rst`).
-- The global route ends 7 tracks over its adjusted capacity in the spine
-  channel; the detailed route is clean.
-- Hand-off views are built by `make handoff` but no `[[rebuilt]]` entry
-  compares them; density DRC was not run; `make signoff` has not been run end
-  to end from a clean checkout (its stages and checks were run one by one).
+- Density and metal fill were not checked on the block; they belong to the
+  top (`doc/integration.rst`).
+- The plain hand-off SDC was compared with the block's constraints by hand
+  once, on the previous layout.
+
+## Release 1.0
+
+Release 1.0 of `fdc` is commit 64ba777: both configurations gave SIGNOFF
+PASS with `signoff run --release` on its files and layouts, revision B with
+the record rows that a `--record` run of the same layout had written and
+that the following commit adds to `runs/signoff.csv`. The commits after it
+add only the records and documents of those runs. The two items listed as
+open above stand in `signoff/pending` as the project's own rows; they are
+targets of the closure beyond the specification's limits, and the release
+runs do not judge them.
 
 ## Layout of the repository
 
@@ -88,8 +112,10 @@ Open, weak or not run:
 | `tb/` | reference model and self-checking top-level testbench |
 | `tests/` | scan-shift simulation of the netlist, four-state reset simulation, inputs for the project's own checks |
 | `flow/` | constraints by mode, the layout flow (one Tcl script per stage), pin order, the project's own checks |
+| `eco/` | revision B: its pin order, constraints, ECO script and cell count |
+| `handoff/` | the committed abstracts and timing models of both revisions |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, and which tool runs each step |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `signoff/` | sign-off configurations of both revisions, the specification's locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records of the runs that decided something |
 
@@ -111,5 +137,7 @@ constraint that matches nothing, an illegal macro or an unconnected supply,
 proves the placed netlist equal to the RTL, runs sign-off's early checks on
 the placed design, and holds it to the floorplan and scan targets.
 
-`make signoff` rebuilds the level from a clean checkout to GDS and runs the
-whole sign-off and the project's own scripts. Build results go to `build/`.
+`make signoff` rebuilds both revisions from a clean checkout, the ECO
+included, runs the whole sign-off of each configuration and the project's
+own scripts on each, and fails if any of them fails. Build results go to
+`build/`.
