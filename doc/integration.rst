@@ -164,14 +164,24 @@ and from constraints without the driving cells of the inputs, so that the
 clock-to-output and the hold checks of the fast model are the fast corner's
 own. Each SPEF is the kit's extraction with the capacitance of its corner
 (1.12 times nominal at the slow corner, 0.88 at the fast one), as sign-off
-extracts. The plain constraints need no script: every port delay there is a
-number, the budget plus the mean register arrival of that corner for an
-input and the budget minus it for an output, taken against the clock at its
-port. Timed flat against the block's own tree, they give the same port
-slack as the block's constraints to within about 5% of the mean arrival,
-because those apply the derates to the arrival at a register pin. The
-abstracts and timing models of both revisions are also committed under
-``handoff/``. Figures of the SRAMs rest on the kit's Liberty views.
+extracts. The abstracts and timing models of both revisions are also
+committed under ``handoff/``. Figures of the SRAMs rest on the kit's Liberty
+views.
+
+The plain constraints need no script: every port delay there is a number,
+taken against the clock at its port. The block's constraints count each
+budget from a register's clock arrival, which the derates make late for some
+checks and early for others, so the plain file gives every port a late and
+an early delay. An input's ``-max`` delay is the budget plus the late mean
+register arrival of that corner, and its ``-min`` delay the budget plus the
+early one. An output's ``-max`` delay is the budget less the early arrival,
+and its ``-min`` delay the budget less the late one. Timed flat against the
+block's own tree, they give the block's slack from every input to within
+0.1 ps. To the outputs they are pessimistic by the clock reconvergence credit
+that the block takes on the tree shared by the launching register and its
+reference register, which a port delay can't carry. That is at most
+103.5 ps at the slow corner (revision B, on ``pix_out_*``) and 39.0 ps at the
+fast one.
 
 Routing over the block
 ----------------------

@@ -112,3 +112,14 @@ Figures
 The figures of revision B on the base of commit 9a1b452 are in the run
 record Revision B by ECO, with the timing before and after per mode and
 corner.
+
+Plain constraints check
+-----------------------
+
+``make eco-handoff-sdc-check`` runs the check of the plain constraints (Layout
+flow, section Plain constraints check) on revision B: ``$(ECO_DB)`` with the
+plain SDC and SPEF of ``$(ECO_VIEWS)``, against revision B's own
+``eco/constraints/MODE.sdc`` with ``flow/constraints/crossings.sdc``. It
+writes ``$(ECO_BUILD)/checks/handoff_sdc/handoff_sdc.rpt`` and holds every
+figure to the same limits. That section tables the differences of both
+revisions.

@@ -107,6 +107,12 @@ eco-handoff: eco-views eco-release-views $(ECO_GDS)
 	    grep '^handoff:' $(ECO_VIEWS)/handoff_$$run.log; \
 	done
 
+# Revision B's plain constraints timed against its own, as for revision A
+.PHONY: eco-handoff-sdc-check
+ECO_HANDOFF_SDC_MODE_FILES = eco/constraints/%.sdc flow/constraints/crossings.sdc
+eco-handoff-sdc-check:
+	$(call handoff_sdc_check,$(ECO_DB),$(ECO_VIEWS),$(ECO_HANDOFF_SDC_MODE_FILES),$(ECO_BUILD)/checks/handoff_sdc)
+
 # The project's own checks on revision B: clock insertion and skew, scan
 # shift through its netlist's chains, the four-state reset and the pixel
 # latency of the bench in its sign-off run
@@ -119,5 +125,5 @@ scan-shift-eco: $(ECO_BUILD)/fdc.v tests/scan/trace_chains.tcl tests/scan/scan_t
 reset-4state-eco: $(ECO_BUILD)/fdc.v tests/reset/reset_tb.sv
 	$(call reset_run,$(TESTS_BUILD)/reset/eco,$(ECO_BUILD)/fdc.v)
 
-signoff-eco-scripts: eco-clock-check scan-shift-eco reset-4state-eco
+signoff-eco-scripts: eco-clock-check eco-handoff-sdc-check scan-shift-eco reset-4state-eco
 	tclsh tests/latency/latency_check.tcl "$$(ls build/signoff/fdc_eco/bench/run.test=workload*.log 2>/dev/null | head -1)"

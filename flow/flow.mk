@@ -207,6 +207,65 @@ handoff: views release-views $(FINAL_GDS) $(FINAL_NETLIST)
 	done
 	ls -la $(VIEWS)
 
+# The plain constraints timed against the block's own, each mode at each
+# corner, four sessions side by side at four threads each. MODE_SDC names
+# the block's files of a mode, with % for the mode. A session exits 1 when a
+# figure lies beyond its limits, and 2 when a figure is missing or the
+# session could not complete.
+# $(call handoff_sdc_run,DB,SPEF,MODE_SDC,PLAIN_SDC,MODE,CORNER,OUTPUT)
+define handoff_sdc_run
+FLOW_MODE=$(5) FLOW_CORNER=$(6) FLOW_INPUT_DB=$(1) FLOW_SPEF=$(2) FLOW_MODE_SDC="$(subst %,$(5),$(3))" \
+    FLOW_PLAIN_SDC=$(4) FLOW_OUTPUT_DIR=$(7) FLOW_THREADS=4 $(LAYOUT) flow/checks/handoff_sdc_check.tcl > $(7)/$(5)_$(6).log 2>&1
+endef
+
+# Every mode and corner of a layout, with the plain SDC and SPEF of its views
+# folder, into one report
+# $(call handoff_sdc_check,DB,VIEWS,MODE_SDC,OUTPUT)
+define handoff_sdc_check
+	mkdir -p $(4) && rm -f $(4)/*.rpt $(4)/*.log $(4)/*.status
+	for run in $(HANDOFF_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    { $(call handoff_sdc_run,$(1),$(2)/fdc_$${corner}.spef,$(3),$(2)/fdc_$$run.sdc,$${mode},$${corner},$(4)); \
+	        echo $$? > $(4)/$$run.status; } & \
+	done; wait
+	status=0; for run in $(HANDOFF_RUNS); do \
+	    grep "^handoff sdc check: $${run%_*} $${run#*_}" $(4)/$$run.log || tail -5 $(4)/$$run.log; \
+	    case $$(cat $(4)/$$run.status) in 0) ;; 1) test $$status = 2 || status=1;; *) status=2;; esac; \
+	done; \
+	verdict=$$(case $$status in 0) echo PASS;; 1) echo "FAIL, figures beyond the limits";; *) echo "ERROR, a figure or a run is missing";; esac); \
+	{ echo "Plain hand-off SDC against the block's constraints"; \
+	    echo "Layout $(1), plain SDC and SPEF from $(2), block constraints $(3)"; \
+	    echo "Slacks in ns, the difference is the plain SDC's less the block constraints'"; \
+	    grep -h -m1 '^handoff sdc check: limits:' $(4)/$(firstword $(HANDOFF_RUNS)).log | sed 's/^handoff sdc check: limits: /Limits: /'; echo; \
+	    head -2 $(4)/$(firstword $(HANDOFF_RUNS)).rpt; \
+	    for run in $(HANDOFF_RUNS); do tail -n +3 $(4)/$$run.rpt; done; \
+	    echo; echo "Verdict: $$verdict"; } > $(4)/handoff_sdc.rpt; \
+	cat $(4)/handoff_sdc.rpt; exit $$status
+endef
+
+.PHONY: handoff-sdc-check handoff-sdc-check-fails
+HANDOFF_SDC_MODE_FILES = flow/constraints/%.sdc flow/constraints/crossings.sdc
+handoff-sdc-check:
+	$(call handoff_sdc_check,$(FINAL_DB),$(VIEWS),$(HANDOFF_SDC_MODE_FILES),$(FDC_BUILD)/checks/handoff_sdc)
+
+# The check must fail by its limits (exit 1), not by an error, on copies of
+# a plain SDC with met_tready's setup budget 0.2 ns looser (optimistic) and
+# 0.2 ns tighter (pessimistic past the output floor), and name that port in
+# the row of the highest or the lowest difference
+# $(call handoff_sdc_fails_case,CASE,ROW,DB,VIEWS,MODE_SDC,OUTPUT)
+define handoff_sdc_fails_case
+	mkdir -p $(6)/$(1)
+	awk -f tests/cases/handoff_sdc/$(1).awk $(4)/fdc_func_slow.sdc > $(6)/$(1)/fdc_func_slow.sdc
+	$(call handoff_sdc_run,$(3),$(4)/fdc_slow.spef,$(5),$(6)/$(1)/fdc_func_slow.sdc,func,slow,$(6)/$(1)); \
+	    status=$$?; grep '^handoff sdc check: func' $(6)/$(1)/func_slow.log; test $$status -eq 1
+	grep 'setup to outputs ([0-9]*), $(2) met_tready .*FAIL' $(6)/$(1)/func_slow.rpt
+endef
+
+HANDOFF_SDC_FAILS = build/tests/handoff_sdc_fails
+handoff-sdc-check-fails:
+	$(call handoff_sdc_fails_case,early_output,highest,$(FINAL_DB),$(VIEWS),$(HANDOFF_SDC_MODE_FILES),$(HANDOFF_SDC_FAILS))
+	$(call handoff_sdc_fails_case,late_output,lowest,$(FINAL_DB),$(VIEWS),$(HANDOFF_SDC_MODE_FILES),$(HANDOFF_SDC_FAILS))
+
 # Placement coloured by unit, with each unit's bounding box
 $(FDC_BUILD)/final/fdc_units.png: $(FINAL_DEF) flow/scripts/unit_picture.tcl flow/scripts/unit_picture.py
 	FLOW_DEF=$(FINAL_DEF) FLOW_PICTURE=$@ $(PICTURE) flow/scripts/unit_picture.tcl > $(@D)/unit_picture.log 2>&1 || { tail -20 $(@D)/unit_picture.log; exit 1; }
@@ -244,7 +303,7 @@ clock-check-fails: $(VIEWS)/fdc_slow.spef
 # Sign-off: both revisions rebuilt to GDS, the ECO included, the sign-off
 # command on each configuration, then the project's own scripts on each.
 # Further scripts join signoff-scripts and signoff-eco-scripts.
-signoff-scripts: clock-check
+signoff-scripts: clock-check handoff-sdc-check
 
 # The verdicts are kept so that the own scripts run after a failed sign-off
 # too. SIGNOFF_FLAGS may add --record.

@@ -26,12 +26,44 @@ foreach sdc $mode_files {
 }
 set_propagated_clock [all_clocks]
 
-# Mean register clock arrival of each clock
+# Early and late register clock arrival of each clock
+# The block's delays count from its reference register's clock arrival,
+# which the derates make early for some checks and late for others, so the
+# plain SDC needs both. They are taken over the registers that set the mean
+# (rising edge, no macros, no clock gates or dividers), and their midpoint
+# must give the mean again.
+proc register_arrivals {clock} {
+    set early {}
+    set late {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        set drives_clock 0
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $out]} { set drives_clock 1 }
+        }
+        if {$drives_clock} continue
+        with_output_to_variable text [list report_arrival -digits 6 $pin]
+        if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> min max]} {
+            lappend early $min
+            lappend late $max
+        }
+    }
+    if {![llength $early]} { error "handoff: no register clock arrival for $clock" }
+    list [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+}
+
 set means {}
+set arrivals {}
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set mean [mean_clock_arrival $clock]
+    lassign [register_arrivals $clock] early late
+    if {abs(($early + $late) / 2 - $mean) > 1e-4} {
+        error [format "handoff: %s early %.4f and late %.4f ns do not centre on the mean %.4f ns" $clock $early $late $mean]
+    }
     dict set means $clock $mean
-    puts [format "handoff: %s %s %s mean arrival %.4f ns" $mode $corner $clock $mean]
+    dict set arrivals $clock [list $early $late]
+    puts [format "handoff: %s %s %s mean arrival %.4f ns, early %.4f ns, late %.4f ns" $mode $corner $clock $mean $early $late]
 }
 
 set out $::env(FLOW_OUTPUT_DIR)/fdc_${mode}_$corner.sdc
@@ -53,22 +85,31 @@ foreach line [split $text \n] {
     }
 }
 
-# Port delays: the reference pin becomes the mean arrival of its clock, added
-# to an input delay and taken off an output delay. The reference pin moved the
-# port's clock edge to the registers' arrival, so data into the block arrives
-# that much later and data out of it is captured that much later.
+# Port delays: the reference pin becomes a register clock arrival of its
+# clock, added to an input delay and taken off an output delay. The block
+# launches inputs from the late arrival for setup and the early one for hold,
+# and captures outputs on the early arrival for setup and the late one for
+# hold, so a delay for both checks is split in two.
 set delays 0
 set rewritten {}
 foreach command $commands {
     if {[regexp {^set_(input|output)_delay (\S+) (.*)$} $command -> kind value rest]} {
         incr delays
         if {[regexp {^(.*?) ?-reference_pin \[get_pins \{[^\}]+\}\](.*)$} $rest -> before after]} {
-            if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $before -> clock] || ![dict exists $means $clock]} {
-                error "handoff: no mean arrival for the reference pin in: $command"
+            if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $before -> clock] || ![dict exists $arrivals $clock]} {
+                error "handoff: no clock arrival for the reference pin in: $command"
             }
-            set shift [dict get $means $clock]
-            if {$kind eq "output"} { set shift [expr {-$shift}] }
-            set command "set_${kind}_delay [format %.4f [expr {$value + $shift}]] $before$after"
+            lassign [dict get $arrivals $clock] early late
+            set sides [regexp -inline -all -- {-max|-min} $before]
+            set split [expr {![llength $sides]}]
+            if {$split} { set sides {-max -min} }
+            foreach side $sides {
+                set shift [expr {($kind eq "input") == ($side eq "-max") ? $late : $early}]
+                if {$kind eq "output"} { set shift [expr {-$shift}] }
+                set options [expr {$split ? "$before $side" : $before}]
+                lappend rewritten "set_${kind}_delay [format %.4f [expr {$value + $shift}]] $options$after"
+            }
+            continue
         }
     }
     lappend rewritten $command
@@ -150,6 +191,8 @@ if {[file pathtype $layout] eq "absolute"} { set layout [file tail $layout] }
 set handle [open $out w]
 puts $handle "# fdc, mode $mode, corner $corner ([file rootname $cell_lib]), port delays from the clock tree of $layout"
 puts $handle "# Mean register clock arrival: [join [lmap {clock mean} $means { format {%s %.4f ns} $clock $mean }] {, }]"
+puts $handle "# Early and late register clock arrival under the derates: [join [lmap {clock times} $arrivals { format {%s %.4f and %.4f ns} $clock {*}$times }] {, }]"
+puts $handle "# Inputs add the late arrival for -max and the early for -min, outputs take off the early for -max and the late for -min"
 puts $handle [join $lines \n]
 close $handle
 puts "handoff: wrote $out, $delays port delays"
