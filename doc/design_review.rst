@@ -145,3 +145,66 @@ were worked through that structure before its first layout.
      - none as stated
      - Only the 35 stream pins move. ``met_clk`` keeps its pin and tree, and the metrology unit sits at the core centre on the metrology column, so no register moves and no leaf is added.
      - revision B's sign-off: the frozen clock tree against the base
+
+Output ceiling review
+---------------------
+
+Release 1.1's change (interface, Output ceiling) was read against the
+interface before the patch was written, looking for faults at stripe
+boundaries, at resets and on packet errors. Runs named ``ceiling/CASE`` are
+``+test=ceiling +case=CASE``, and ``ceiling`` alone runs every case in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - O1
+     - A clamp that reads the active ceiling takes the next stripe's ceiling for the last beats of a stripe, which leave the block up to 9 cycles after the next stripe starts at eos + 513 and its set swaps in.
+     - serious
+     - Each beat takes the active ceiling in its completion cycle, before the swap acts, into the beat ceiling register that the clamp reads. A stripe's first completion comes 513 cycles after its start, so the register never changes while another stripe's beats are in flight (specification, Release 1.1).
+     - ``ceiling/boundary``: stripes at the earliest start with the ceiling falling and rising from stripe to stripe, with and without idle cycles
+   * - O2
+     - A ceiling of 255 must leave release 1.0's output unchanged, and a ceiling of 0 must give zeros, with no wrap in the compare.
+     - check
+     - The clamp takes the smaller of the 0 to 255 pixel and the ceiling, an unsigned 8-bit compare.
+     - ``ceiling/values``: 0, 1, 128, 254 and 255; the 11 runs of release 1.0, unchanged, with no CEILING packet
+   * - O3
+     - A CEILING packet of length 0, or one ended by ``met_tlast`` on its header, could take the next word as its payload.
+     - serious
+     - CEILING has a capacity of one word, counted from the header's length as FOCAL is, so a length of 0 uses no word and ``met_tlast`` on the header ends the packet.
+     - ``ceiling/packets``
+   * - O4
+     - A CEILING longer than its header or than its capacity could load a later word.
+     - minor
+     - Only word 0 is used, and later words are discarded up to ``met_tlast``.
+     - ``ceiling/packets``; ``protocol``, whose type 0x06 packet of length 3 is a CEILING in release 1.1
+   * - O5
+     - A CEILING sent while the pending set is complete would change the ceiling of the set that waits for its stripe.
+     - serious
+     - CEILING is a set command and waits at the head of the FIFO until the next stripe start, like FOCAL.
+     - ``ceiling/packets`` and ``ceiling/backlog``
+   * - O6
+     - With the FIFO full and ``met_tready`` low, a CEILING behind a complete set could be lost or applied to the wrong stripe.
+     - serious
+     - The stream waits, and each ceiling lands with its own set.
+     - ``ceiling/backlog``
+   * - O7
+     - A ``met_rst_n`` in mid-stripe resets the active ceiling to 255 at once. Beats completed in the 9 cycles before the reset reaches the pixel side, and still on their way to the clamp, then leave with 255 and their old set's kernel word.
+     - minor
+     - The interface left either set free for these beats, and now says that the class and the ceiling are chosen separately there. No RTL change: a ceiling that travelled with each beat would cost 56 more flops in an ECO.
+     - ``ceiling/metrology``, which counts such beats; the pending ceiling is 255 again after the reset
+   * - O8
+     - A ``pix_rst_n`` in mid-stripe must not lose the active ceiling, since the command path runs on.
+     - minor
+     - The active ceiling is reset by ``met_rst_n`` alone. The beat ceiling register is cleared with the pixel datapath, and no beat is in flight after the reset.
+     - ``ceiling/pixel``
+   * - O9
+     - A metrology unit of release 1.0 that sends type 0x06 as an unused code now sets a ceiling.
+     - minor
+     - The interface gives type 0x06 to CEILING in release 1.1, and the integration notes say so.
+     - ``protocol``

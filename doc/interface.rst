@@ -6,6 +6,11 @@ configuration registers, cycle by cycle where it matters. The testbench and the
 reference model are written from it. It is written for ``LANES`` = 4, the
 value that is built.
 
+It describes release 1.1, which adds the output ceiling and its CEILING
+packet to release 1.0. In release 1.0 the packet type 0x06 is an unknown
+type, every output pixel is clamped to 255, and the ceiling registers do not
+exist. Everything else is the same in both releases.
+
 Ports
 -----
 
@@ -100,9 +105,11 @@ The coefficients are signed 10-bit numbers in units of 1/256, so a kernel with
 ``k0 = 256`` and the rest 0 passes the image unchanged. With
 ``acc = S0*k0 + S1*k1 + ... + S5*k5``, the output pixel is
 
-``out = clamp((acc + 128) >>> 8, 0, 255)``
+``out = clamp((acc + 128) >>> 8, 0, ceiling)``
 
-where ``>>>`` is an arithmetic shift (rounding half up).
+where ``>>>`` is an arithmetic shift (rounding half up) and ``ceiling`` is
+the output ceiling of the stripe (see Output ceiling). With a ceiling of 255
+this is release 1.0's output, bit for bit.
 
 The kernel word is read from address ``{bank, class mod 64}`` of the kernel
 store, where ``bank`` is the active kernel bank and ``class`` is the focus
@@ -135,6 +142,26 @@ Step                                                        Range
 height unit) and ``row_step`` (unsigned 16 bits, in 1/65536 of the grid
 interval per row) come from the active stripe set. The kernel index is the
 class in 6-bit two's complement.
+
+Output ceiling
+~~~~~~~~~~~~~~
+
+Every output beat of a stripe is clamped to the ceiling of the set that was
+active when the stripe started. This holds for every row, the flush rows
+included, and also for the last beats of a stripe that leave the block after
+the next stripe has started and its set has become active. The ceiling is 8
+bits wide, so a ceiling of 0 makes every pixel of the stripe 0, and 255 leaves
+the pixels as they are. A stripe that starts with no complete pending set
+keeps the active ceiling, like the rest of the set.
+
+Inside the block each output beat takes the active ceiling in its completion
+cycle ``E``, the cycle in which it also takes its kernel word, and the ceiling
+is applied in the output register, as the beat goes to the pins in cycle
+``E + 9``. The first output beat of a stripe is completed at least 513 cycles
+after the stripe starts (rows 0 and 1 give no output), and the last beat of
+the stripe before it is completed no later than that start. So every beat
+between its completion and the output register is of one stripe, and the
+ceiling register holds that stripe's ceiling.
 
 Output timing and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,6 +213,7 @@ SCALE      0x02      1           bits 15:0 class scale, bits 31:16 row step, of 
 BANK       0x03      1           bits 1:0, kernel bank of the pending set
 KERNEL     0x04      512         pairs: word 2j has kernel bits 31:0, word 2j+1 bits 59:32 in 27:0
 TILE       0x05      256         bits 15:0 upper grid point i, bits 31:16 lower grid point i
+CEILING    0x06      1           bits 7:0, output ceiling of the pending set
 =========  ========  ==========  ===================================================================
 
 Pair ``j`` of a kernel packet writes kernel address ``(address + j) mod 256``,
@@ -202,7 +230,8 @@ discarded up to its ``met_tlast``. Unused header and payload bits are ignored.
 
 ``met_tready`` is low while the metrology side is in reset and while the
 command FIFO is full. The FIFO holds 8 commands. Each used payload word of a
-FOCAL, SCALE, BANK or TILE packet is one command, and each kernel pair is one.
+FOCAL, SCALE, BANK, CEILING or TILE packet is one command, and each kernel pair
+is one.
 Headers and discarded words take no FIFO entry and are accepted at the stream
 rate.
 
@@ -210,20 +239,22 @@ Stripe sets
 -----------
 
 The heights and configuration of one stripe form a stripe set. The pending
-set is assembled from FOCAL, SCALE and BANK packets and a TILE packet. The
+set is assembled from FOCAL, SCALE, BANK and CEILING packets and a TILE
+packet. The
 tile is written into the inactive height bank. The set becomes complete when
 word 255 of a tile is written, and only then.
 
 In the cycle in which a beat with ``pix_in_sos`` starts a stripe, a complete
 pending set becomes active: the height banks swap, the focal offset, class
-scale, row step and kernel bank are copied to the active set, and the pending
+scale, row step, kernel bank and ceiling are copied to the active set, and the
+pending
 set is no longer complete. The pending registers keep their values, so a later
 set only needs the packets whose values change, and its tile. A stripe that
 starts with no complete pending set uses the active set unchanged. Every pixel
 of a stripe uses the set that was active at its start.
 
 Commands leave the FIFO in order, at most one per ``pix_clk`` cycle. A FOCAL,
-SCALE, BANK or TILE command waits at the head of the FIFO while the pending
+SCALE, BANK, CEILING or TILE command waits at the head of the FIFO while the pending
 set is complete, until the next stripe start. A kernel command waits at the
 head until a cycle in which no lane reads the kernel store, and then writes
 all LANES copies in the same cycle. The lanes read the kernel store for each
@@ -237,7 +268,7 @@ Order of the packets
 
 For stripe ``N + 1`` the metrology unit sends, after stripe ``N`` has started:
 the kernel packets for a bank that is neither active nor pending, then the
-FOCAL, SCALE and BANK packets that change, then the tile. A reload of 64
+FOCAL, SCALE, BANK and CEILING packets that change, then the tile. A reload of 64
 kernels is 129 words, 2.06 us or 289 pixel cycles at the metrology rate, and
 fits in the first 513 cycles of stripe ``N``. The tile is 257 words, 4.11 us or
 576 pixel cycles. The set is then complete about 870 pixel cycles after stripe
@@ -267,6 +298,11 @@ stripe start with no complete stripe set                       the stripe uses t
 unknown packet type                                            discarded up to ``met_tlast``
 packet shorter or longer than its header says                  shorter: ends at ``met_tlast``; longer: the extra words are discarded
 tile cut short                                                 written as far as it went; the set is not complete
+last beats of a stripe after the next set has become active    clamped to the ceiling of their own stripe's set
+CEILING packet of length 0, or ended by ``met_tlast`` on its   no command; the pending ceiling keeps its value
+header
+CEILING packet longer than its header or than one word         word 0 is used, the rest are discarded
+CEILING while the pending set is complete                      waits at the head of the FIFO until the next stripe start, like FOCAL
 =============================================================  ==========================================================================
 
 Configuration registers
@@ -282,11 +318,13 @@ pending focal            16      0         FOCAL
 pending scale            16      0         SCALE
 pending row step         16      0         SCALE
 pending kernel bank      2       0         BANK
+pending ceiling          8       255       CEILING
 pending complete         1       0         word 255 of TILE; cleared at the swap
 active focal             16      0         swap
 active scale             16      0         swap
 active row step          16      0         swap
 active kernel bank       2       0         swap
+active ceiling           8       255       swap
 active height bank       1       0         swap (toggles); tiles go to the other bank
 =======================  ======  ========  ===========================================================
 
@@ -319,11 +357,13 @@ low from the second ``met_clk`` edge after the pin falls (the third where the
 fall lands inside the synchronizer's setup window) until the second edge after
 it rises, and a word accepted before it falls is lost with the rest. The first
 word is accepted at the third edge after the rise. Commands not yet written are lost, and the active
-set takes its reset values at once. A stripe in progress goes on with class 0
-and kernel address 0 for every output beat whose completion cycle comes both
+set takes its reset values at once. A stripe in progress goes on with class 0,
+kernel address 0 and ceiling 255 for every output beat whose completion cycle comes both
 16 completion cycles and 32 ``pix_clk`` cycles or more after the reset reaches
-the pixel side. Beats completed earlier may use either set. The
-pixel stream is not interrupted.
+the pixel side. Beats completed earlier may use either set, and their class
+and their ceiling are chosen separately: a beat completed in the 9 cycles
+before the reset reaches the pixel side can leave with its old set's kernel
+word and a ceiling of 255. The pixel stream is not interrupted.
 
 A reset must be held low for at least 8 cycles of its own clock, with both
 clocks running: 57 ns for ``pix_rst_n`` and 128 ns for ``met_rst_n``. That

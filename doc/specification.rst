@@ -81,7 +81,8 @@ Stage  Work                                                Unit
 6      sum of six products                                 ``lane``
 7      round and clamp                                     ``lane``
 8      transport to the east                               ``lane``
-9      output register at the east pins                    ``fdc``
+9      ceiling clamp (release 1.1), output register at     ``pixel_out``
+       the east pins
 =====  ==================================================  =====================
 
 With a continuous stream, beat (r+2, c+1) comes 2 x 256 + 1 = 513 cycles
@@ -367,3 +368,48 @@ At 54% starting utilization the frozen netlist (29,795 synthesized cells,
 870,297 um2 of macros) gives a core of 2025.12 x 1266.30 um (53.95%). With the
 ring of 10.08 um on the east and west sides and 11.34 um on the north and
 south sides, the die is 2045.28 x 1288.98 um, or 2.636 mm2.
+
+Release 1.1: output ceiling
+---------------------------
+
+Release 1.1 clamps every output pixel to a ceiling that comes with the
+stripe set (see the interface document, Output ceiling). The change is small
+and late, so it is made as a patch of the frozen RTL and a functional ECO on
+both revisions' routed databases (the ECO's own notes give the method).
+
+The pending and active ceilings join the stripe set in ``cfg``, 8 bits each
+with a reset value of 255. The active ceiling loads on the free clock with
+an enable rather than on the active set's gated clock, because the ECO adds
+no clock buffer and the leaves below that gate are full.
+
+Each output beat takes its ceiling in its completion cycle ``E``, the cycle
+in which it also starts its kernel read, from the active set into the beat
+ceiling register in ``pixel_out``. The register loads only on completions of
+output beats. Stage 9 compares each lane's pixel with it and the output
+register takes the smaller value. The beat reaches that compare in cycle
+``E + 8``.
+
+One register serves every beat in flight, and does not have to travel with
+the beat, because no two stripes' beats are ever between completion and
+clamp at the same time. The last completion of stripe N comes no later than
+the cycle in which stripe N+1 starts and its set swaps in, and the register
+takes the active ceiling before the swap acts, so it keeps stripe N's
+ceiling. The first completion of stripe N+1 comes at least 513 cycles after
+its start, since rows 0 and 1 give no output, which is far more than the 8
+cycles that stripe N's last beats need to reach the clamp. Stripe N's beats
+are therefore clamped to its own ceiling, and the next stripe's beats to
+theirs.
+
+A metrology reset sets the active ceiling to 255 at once, and the register
+takes it at the next completion. The beats still on their way to the clamp,
+completed up to 8 cycles before, then leave with 255 too, though their
+kernel word came from the old set. The interface leaves the set free for
+every beat completed before 16 completion cycles and 32 cycles have passed
+after the reset, and it says that the class and the ceiling are chosen
+separately there. The testbench's metrology case shows such beats (design
+review, output ceiling). A pixel reset clears the register to 255 with the
+rest of the datapath, and no beat is in flight after it.
+
+The compare and select add about 0.7 ns at the slow corner between the stage
+8 register and the output register, a path that had more than 2 ns to spare.
+The ECO's timing and counts are in the run record of release 1.1.
