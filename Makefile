@@ -6,7 +6,9 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/ceiling/ceiling.mk
 include tests/tests.mk
+include eco/ceiling/bench.mk
 
 .PHONY: ci bench function signoff-early-check
 

@@ -13,6 +13,9 @@ package fdc_model_pkg;
   localparam int BANK = 8'h03;
   localparam int KERNEL = 8'h04;
   localparam int TILE = 8'h05;
+  localparam int CEILING = 8'h06;
+
+  localparam int FULL_SCALE = 255;
 
   // Commands keep their order, but the time one takes to cross into the pixel
   // side is free. We let every command land anywhere from its acceptance to
@@ -49,6 +52,7 @@ package fdc_model_pkg;
     int row_step;
     int kernel_bank;
     int height_bank;
+    int ceiling;
   } stripe_set_t;
 
   // pixel arithmetic
@@ -101,12 +105,16 @@ package fdc_model_pkg;
     longint accumulator = 0;
     for (int index = 0; index < 6; index++)
       accumulator += sums[index] * coefficient(word, index);
-    return int'(clamp((accumulator + 128) >>> 8, 0, 255));
+    return int'(clamp((accumulator + 128) >>> 8, 0, FULL_SCALE));
+  endfunction
+
+  function automatic int under_ceiling(int value, int ceiling);
+    return (value > ceiling) ? ceiling : value;
   endfunction
 
   function automatic bit same_set(stripe_set_t a, stripe_set_t b);
     return a.focal == b.focal && a.scale == b.scale && a.row_step == b.row_step
-        && a.kernel_bank == b.kernel_bank && a.height_bank == b.height_bank;
+        && a.kernel_bank == b.kernel_bank && a.height_bank == b.height_bank && a.ceiling == b.ceiling;
   endfunction
 
   function automatic stripe_set_t reset_set();
@@ -116,6 +124,7 @@ package fdc_model_pkg;
     set.row_step = 0;
     set.kernel_bank = 0;
     set.height_bank = 0;
+    set.ceiling = FULL_SCALE;
     return set;
   endfunction
 
@@ -145,6 +154,12 @@ package fdc_model_pkg;
     longint first_output_cycle;
     longint last_output_cycle;
 
+    // pixels that the ceiling cut, and beats that left after the next stripe's
+    // swap, with those that the next stripe's ceiling would have changed
+    int cut_lanes;
+    int late_beats;
+    int late_distinct;
+
     function new(int number, longint start, int first_reset_event);
       this.number = number;
       this.start = start;
@@ -168,6 +183,9 @@ package fdc_model_pkg;
       last_output_ns = 0.0;
       first_output_cycle = 0;
       last_output_cycle = 0;
+      cut_lanes = 0;
+      late_beats = 0;
+      late_distinct = 0;
     endfunction
 
     // rows and columns clamped into the stripe, which replicates its edges
@@ -253,6 +271,13 @@ package fdc_model_pkg;
     int newer_word_matches;
     bit class_seen[64];
 
+    // lanes after a metrology reset where the stripe's own ceiling would have
+    // given another value, and lanes near one that matched only with the
+    // ceiling of the other set
+    int reset_ceiling_lanes;
+    int mixed_lanes;
+    int mixed_beats;
+
     // pins, kept for the delayed check
     longint cycle;
     longint check_from;
@@ -321,6 +346,9 @@ package fdc_model_pkg;
       either_beats = 0;
       newer_word_matches = 0;
       foreach (class_seen[index]) class_seen[index] = 0;
+      reset_ceiling_lanes = 0;
+      mixed_lanes = 0;
+      mixed_beats = 0;
       cycle = -1;
       check_from = NEVER;
       for (int index = 0; index < HISTORY; index++) begin
@@ -581,6 +609,7 @@ package fdc_model_pkg;
       active[line].scale = pending[line].scale;
       active[line].row_step = pending[line].row_step;
       active[line].kernel_bank = pending[line].kernel_bank;
+      active[line].ceiling = pending[line].ceiling;
       active[line].height_bank = active[line].height_bank ? 0 : 1;
       complete[line] = 0;
     endfunction
@@ -606,6 +635,7 @@ package fdc_model_pkg;
           pending[line].row_step = command.second_value;
         end
         BANK: pending[line].kernel_bank = command.first_value;
+        CEILING: pending[line].ceiling = command.first_value;
         TILE: begin
           int bank = active[line].height_bank ? 0 : 1;
           if (line == 1) begin
@@ -723,9 +753,13 @@ package fdc_model_pkg;
 
     function void compare_beat(beat_record beat, int slot);
       stripe_record stripe = beat.stripe;
+      stripe_record next = null;
       stripe_set_t options[$];
+      int ceilings[$];
       logic [31:0] expected_data = '0;
       bit matched = 1;
+      bit distinct = 0;
+      bit mixed = 0;
       int source;
       longint latency;
       string place = $sformatf("stripe %0d beat (%0d, %0d) due in cycle %0d", stripe.number, beat.row, beat.column, beat.due);
@@ -741,12 +775,24 @@ package fdc_model_pkg;
       if (source != FROM_STRIPE_SET) options.push_back(reset_set());
       if (source == FROM_EITHER_SET) either_beats++;
 
+      // Near a metrology reset the ceiling may come from either set, whichever
+      // kernel word the beat read.
+      foreach (options[option]) ceilings.push_back(options[option].ceiling);
+      if (ceilings.size() == 2 && ceilings[0] == ceilings[1]) void'(ceilings.pop_back());
+
+      if (stripe.number + 1 < stripes.size() && stripes[stripe.number + 1].start < beat.due
+          && stripes[stripe.number + 1].resolved)
+        next = stripes[stripe.number + 1];
+
       for (int lane = 0; lane < LANES; lane++) begin
         int x = beat.column * LANES + lane;
         int got = output_data[slot][8*lane +: 8];
         longint sums[6];
         bit lane_ok = 0;
+        bit lane_whole = 0;
+        bit lane_cut = 0;
         bit first_value = 1;
+        int matched_full = -1;
         for (int index = 0; index < 6; index++) sums[index] = 0;
         for (int dy = -2; dy <= 2; dy++)
           for (int dx = -2; dx <= 2; dx++) begin
@@ -769,19 +815,46 @@ package fdc_model_pkg;
               bench_fail($sformatf("%s: kernel address %0d read before it was written", place, address));
             kernel_warned[address] = 1;
             lane_ok = 1;
+            lane_whole = 1;
             continue;
           end
           foreach (words[index]) begin
-            int value = filter_pixel(sums, words[index]);
-            if (first_value) expected_data[8*lane +: 8] = value[7:0];
-            first_value = 0;
-            if (value == got) begin
-              lane_ok = 1;
-              if (index != 0) newer_word_matches++;
+            int full = filter_pixel(sums, words[index]);
+            foreach (ceilings[choice]) begin
+              int value = under_ceiling(full, ceilings[choice]);
+              if (first_value) expected_data[8*lane +: 8] = value[7:0];
+              first_value = 0;
+              if (value == got) begin
+                lane_ok = 1;
+                matched_full = full;
+                if (index != 0) newer_word_matches++;
+                if (ceilings[choice] == options[option].ceiling) lane_whole = 1;
+                if (full > ceilings[choice]) lane_cut = 1;
+              end
             end
           end
         end
         if (!lane_ok) matched = 0;
+        if (lane_ok && !lane_whole) begin
+          mixed_lanes++;
+          mixed = 1;
+        end
+        if (lane_cut) stripe.cut_lanes++;
+        if (matched_full >= 0) begin
+          if (next != null && under_ceiling(matched_full, next.set.ceiling) != got) distinct = 1;
+          if (source == FROM_RESET_SET && under_ceiling(matched_full, stripe.set.ceiling) != got) reset_ceiling_lanes++;
+        end
+      end
+
+      if (mixed) begin
+        mixed_beats++;
+        if (mixed_beats <= 4)
+          $display("note: %s, completed in cycle %0d: matched only with the kernel word of one set and the ceiling of the other",
+                   place, beat.complete);
+      end
+      if (next != null) begin
+        stripe.late_beats++;
+        if (distinct) stripe.late_distinct++;
       end
 
       if (!matched)
@@ -867,6 +940,9 @@ package fdc_model_pkg;
 
       case (packet_type)
         FOCAL, SCALE, BANK: capacity = 1;
+`ifdef FDC_CEILING
+        CEILING: capacity = 1;
+`endif
         KERNEL: capacity = 512;
         TILE: capacity = BEATS;
         default: capacity = 0;
@@ -886,6 +962,10 @@ package fdc_model_pkg;
           BANK: begin
             command = new(BANK, cycle);
             command.first_value = int'(data[1:0]);
+          end
+          CEILING: begin
+            command = new(CEILING, cycle);
+            command.first_value = int'(data[7:0]);
           end
           TILE: begin
             command = new(TILE, cycle);

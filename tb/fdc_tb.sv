@@ -909,6 +909,343 @@ module fdc_tb;
     wait_quiet();
   endtask
 
+`ifdef FDC_CEILING
+  // Output ceiling of release 1.1. Each case starts from both resets, with
+  // pass-through kernels in bank 0, so that a stripe's output is its input
+  // cut at the ceiling, and random kernels in bank 1.
+
+  bit ceiling_started;
+  bit ceiling_kernels;
+  int case_first_stripe;
+  int case_reset_lanes;
+
+  function automatic void send_ceiling(int ceiling);
+    push_word(header(CEILING, random_word(), 1), 0);
+    push_word(with_noise(ceiling, 8), 1);
+  endfunction
+
+  function automatic void send_ceiling_set(int ceiling, int bank);
+    make_tile(TILE_SPREAD);
+    send_focal(random_range(-300, 300));
+    send_scale(random_range(30, 80), random_range(0, 40000));
+    send_bank(bank);
+    send_ceiling(ceiling);
+    send_tile();
+  endfunction
+
+  task automatic begin_case(string name, longint budget);
+    if (!ceiling_started) begin
+      power_up();
+      ceiling_started = 1;
+    end else begin
+      wait_quiet();
+      wait_settled();
+      both_resets(0, -1);
+      wait_cycles(40);
+    end
+    if (!ceiling_kernels) begin
+      push_word(header(KERNEL, 0, 128), 0);
+      for (int pair = 0; pair < 64; pair++) push_kernel_pair(plain_kernel(256, 0), pair == 63);
+      send_kernels(64, 64);
+      ceiling_kernels = 1;
+    end
+    watchdog_cycles = model.cycle + budget;
+    case_first_stripe = model.stripes.size();
+    case_reset_lanes = model.reset_ceiling_lanes;
+    $display("case %s from cycle %0d", name, model.cycle);
+  endtask
+
+  // The ceilings that the stripes of the case must have taken, each of which
+  // below 255 has cut some pixel
+  task automatic end_case(string name, int ceilings[$]);
+    wait_quiet();
+    if (model.stripes.size() - case_first_stripe != ceilings.size())
+      model.bench_fail($sformatf("case %s started %0d stripes, expected %0d", name,
+                                 model.stripes.size() - case_first_stripe, ceilings.size()));
+    foreach (ceilings[index]) begin
+      stripe_record stripe;
+      if (case_first_stripe + index >= model.stripes.size()) break;
+      stripe = model.stripes[case_first_stripe + index];
+      $display("case %s stripe %0d: ceiling %0d, %0d pixels cut, %0d beats after the next swap (%0d would differ)",
+               name, stripe.number, stripe.set.ceiling, stripe.cut_lanes, stripe.late_beats, stripe.late_distinct);
+      if (stripe.set.ceiling != ceilings[index])
+        model.bench_fail($sformatf("case %s stripe %0d takes ceiling %0d, expected %0d", name,
+                                   stripe.number, stripe.set.ceiling, ceilings[index]));
+      if (ceilings[index] < FULL_SCALE && !stripe.aborted && stripe.cut_lanes == 0)
+        model.bench_fail($sformatf("case %s stripe %0d: the ceiling cut no pixel", name, stripe.number));
+    end
+  endtask
+
+  // Back to back at the earliest start, each stripe with a new ceiling, so
+  // that its last nine beats leave after the next set has swapped in
+  task automatic case_boundary();
+    int ceilings[$] = '{140, 220, 60, 250, 0, 180, 255, 30};
+    int rows[8] = '{2, 3, 2, 3, 2, 2, 2, 1};
+    int banks[8] = '{0, 0, 1, 0, 0, 1, 0, 0};
+    begin_case("boundary", 16000);
+    met_gap_percent = 0;
+    send_ceiling_set(ceilings[0], banks[0]);
+    wait_settled();
+
+    foreach (rows[stripe]) begin
+      case (stripe)
+        2: push_stripe(rows[stripe], 25);
+        3: push_stripe(rows[stripe], 0, 40);
+        4: push_stripe(rows[stripe], 10, 30, 1, DATA_RAMP);
+        default: push_stripe(rows[stripe]);
+      endcase
+      if (stripe < $size(rows) - 1) push_idle(FLUSH_BEATS);
+    end
+
+    // only the ceiling and the tile where the kernel bank stays
+    for (int stripe = 1; stripe < $size(rows); stripe++) begin
+      wait_mark(stripe);
+      if (banks[stripe] != banks[stripe - 1]) begin
+        send_ceiling_set(ceilings[stripe], banks[stripe]);
+      end else begin
+        make_tile(TILE_SMOOTH);
+        send_ceiling(ceilings[stripe]);
+        send_tile();
+      end
+    end
+    end_case("boundary", ceilings);
+
+    for (int stripe = case_first_stripe; stripe < model.stripes.size() - 1; stripe++) begin
+      stripe_record earlier = model.stripes[stripe];
+      if (model.stripes[stripe + 1].start != earlier.eos_cycle + FLUSH_BEATS + 1)
+        model.bench_fail($sformatf("stripe %0d does not start at the earliest cycle", stripe + 1));
+      if (earlier.late_beats != OUTPUT_STAGES || earlier.late_distinct == 0)
+        model.bench_fail($sformatf("stripe %0d: %0d beats after the next swap, %0d of them telling the ceilings apart",
+                                   stripe, earlier.late_beats, earlier.late_distinct));
+    end
+  endtask
+
+  // Ceilings at both ends and in the middle, with noise above bit 7 and
+  // once with every bit above it set
+  task automatic case_values();
+    int ceilings[$] = '{0, 1, 128, 254, 255, 127, 0};
+    int banks[7] = '{0, 0, 1, 0, 0, 0, 1};
+    begin_case("values", 14000);
+    met_gap_percent = 10;
+    send_ceiling_set(ceilings[0], banks[0]);
+    wait_settled();
+    foreach (banks[stripe]) begin
+      push_stripe(2, 5);
+      if (stripe < $size(banks) - 1) push_idle(FLUSH_BEATS + random_range(0, 40));
+    end
+    for (int stripe = 1; stripe < $size(banks); stripe++) begin
+      wait_mark(stripe);
+      make_tile(TILE_SPREAD);
+      send_bank(banks[stripe]);
+      if (stripe == 5) begin
+        push_word(header(CEILING, 0, 1), 0);
+        push_word(32'hffff_ff00 | ceilings[stripe], 1);
+      end else begin
+        send_ceiling(ceilings[stripe]);
+      end
+      send_tile();
+    end
+    end_case("values", ceilings);
+  endtask
+
+  // Faulty and waiting CEILING packets, one stripe after each
+  task automatic case_packets();
+    int ceilings[$] = '{100, 100, 170, 90, 40, 200, 30, 30, 220};
+    begin_case("packets", 20000);
+    met_gap_percent = 20;
+    idle_noise = 1;
+
+    send_ceiling(100);
+    make_tile(TILE_SPREAD);
+    send_tile();
+    wait_settled();
+    push_stripe(1);
+    wait_quiet();
+
+    // length 0, met_tlast on the header, and types whose low bits read as CEILING
+    push_word(header(CEILING, 0, 0), 0);
+    push_word(7, 1);
+    push_word(header(CEILING, 0, 1), 1);
+    push_word(header(8'h86, 0, 1), 0);
+    push_word(8, 1);
+    push_word(header(8'h0e, 0, 2), 0);
+    push_word(9, 0);
+    push_word(10, 1);
+    send_tile();
+    wait_settled();
+    push_stripe(1);
+    wait_quiet();
+
+    // cut short by met_tlast on word 0
+    push_word(header(CEILING, 0, 5), 0);
+    push_word(with_noise(170, 8), 1);
+    send_tile();
+    wait_settled();
+    push_stripe(1);
+    wait_quiet();
+
+    // longer than the header says
+    push_word(header(CEILING, 0, 1), 0);
+    push_word(with_noise(90, 8), 0);
+    push_word(20, 0);
+    push_word(10, 1);
+    send_tile();
+    wait_settled();
+    push_stripe(1);
+    wait_quiet();
+
+    // longer than the capacity
+    push_word(header(CEILING, 0, 4), 0);
+    push_word(with_noise(40, 8), 0);
+    push_word(250, 0);
+    push_word(3, 0);
+    push_word(7, 1);
+    send_tile();
+    wait_settled();
+    push_stripe(1);
+    wait_quiet();
+
+    // sent while the set is complete: it waits for the next start
+    send_ceiling(200);
+    send_tile();
+    wait_settled();
+    send_ceiling(30);
+    wait_met_drained();
+    wait_cycles(300);
+    push_stripe(1);
+    wait_quiet();
+    send_tile();
+    wait_settled();
+    push_stripe(1);
+    wait_quiet();
+
+    // with no tile behind it the set stays incomplete
+    send_ceiling(220);
+    wait_settled();
+    push_stripe(1);
+    wait_quiet();
+    send_tile();
+    wait_settled();
+    push_stripe(1);
+    end_case("packets", ceilings);
+    idle_noise = 0;
+  endtask
+
+  // A metrology reset in mid-stripe under ceiling 60 and random kernels, with
+  // a complete set of ceiling 90 waiting. The stripe goes on through the
+  // pass-through kernel at address 0 at 255, and the pending ceiling is 255
+  // again, so a tile alone brings 255.
+  task automatic case_metrology();
+    int ceilings[$] = '{60, 255, 45};
+    begin_case("metrology", 12000);
+    met_gap_percent = 10;
+    send_ceiling_set(60, 1);
+    wait_settled();
+    push_stripe(6);
+    wait_mark(1);
+    send_ceiling_set(90, 0);
+    wait_settled();
+    wait_cycles(100);
+    start_met_reset();
+    $display("metrology reset falls in pixel cycle %0d", model.events[$].fall);
+    make_tile(TILE_SPREAD);
+    send_tile();
+    end_met_reset(20 * MET_PERIOD_NS);
+    wait_quiet();
+    wait_settled();
+    if (model.reset_ceiling_lanes == case_reset_lanes)
+      model.bench_fail("no beat after the metrology reset tells its ceiling from the stripe's");
+    push_stripe(2);
+    wait_quiet();
+
+    send_ceiling(45);
+    send_tile();
+    wait_settled();
+    push_stripe(2);
+    end_case("metrology", ceilings);
+  endtask
+
+  // CEILING commands behind a complete set fill the FIFO
+  task automatic case_backlog();
+    int ceilings[$] = '{150, 210, 0};
+    int baseline;
+    int waiting;
+    begin_case("backlog", 10000);
+    met_gap_percent = 0;
+    send_ceiling_set(150, 0);
+    wait_settled();
+    push_stripe(4);
+    push_idle(FLUSH_BEATS);
+    push_stripe(3);
+    push_idle(FLUSH_BEATS);
+    push_stripe(2);
+
+    wait_mark(1);
+    send_ceiling(210);
+    make_tile(TILE_SMOOTH);
+    send_tile();
+    wait_settled();
+    baseline = model.command_count();
+    for (int index = 0; index < 12; index++) begin
+      ceilings[2] = random_range(10, 240);
+      send_ceiling(ceilings[2]);
+    end
+    send_tile();
+    wait_cycles(250);
+    waiting = model.command_count() - baseline;
+    $display("CEILING commands waiting for the swap: %0d, met_tready %0d", waiting, met_tready);
+    if (waiting < 8 || waiting > 10 || met_tready)
+      model.fail($sformatf("waiting CEILING packets took %0d commands with met_tready %0d, expected 8 to 10 and low",
+                           waiting, met_tready));
+    if (model.stripes.size() != case_first_stripe + 1)
+      model.bench_fail("the FIFO was not full before the second stripe started");
+    end_case("backlog", ceilings);
+  endtask
+
+  // Pixel resets keep the active ceiling, and a set sent across one lands
+  task automatic case_pixel();
+    int ceilings[$] = '{70, 70, 70, 230, 230};
+    begin_case("pixel", 14000);
+    met_gap_percent = 10;
+    send_ceiling_set(70, 0);
+    wait_settled();
+    push_stripe(4);
+    wait_mark(1);
+    wait_cycles(700);
+    pixel_reset(12);
+    push_stripe(2);
+
+    wait_mark(2);
+    send_ceiling_set(230, 0);
+    wait_cycles(300);
+    pixel_reset(10);
+    push_stripe(2);
+    push_idle(FLUSH_BEATS);
+    push_stripe(2);
+    wait_quiet();
+    push_stripe(1);
+    end_case("pixel", ceilings);
+  endtask
+
+  task automatic test_ceiling();
+    string case_name = "";
+    void'($value$plusargs("case=%s", case_name));
+    if (case_name == "" || case_name == "boundary") case_boundary();
+    if (case_name == "" || case_name == "values") case_values();
+    if (case_name == "" || case_name == "packets") case_packets();
+    if (case_name == "" || case_name == "metrology") case_metrology();
+    if (case_name == "" || case_name == "backlog") case_backlog();
+    if (case_name == "" || case_name == "pixel") case_pixel();
+    if (!ceiling_started) model.bench_fail({"unknown ceiling case ", case_name});
+    $display("ceiling: %0d lanes after metrology resets at 255 where the stripe's ceiling differs, %0d lanes of %0d beats matched only with the other set's ceiling",
+             model.reset_ceiling_lanes, model.mixed_lanes, model.mixed_beats);
+  endtask
+`else
+  task automatic test_ceiling();
+    model.bench_fail("test ceiling needs the bench built with FDC_CEILING (release 1.1)");
+  endtask
+`endif
+
   // run control
 
   task automatic finish_run();
@@ -925,9 +1262,16 @@ module fdc_tb;
                              stripe.number, stripe.beats_seen, stripe.rows));
         failed_stripes++;
       end
+`ifdef FDC_CEILING
+      $display("stripe %0d: %0d rows, %s%0d beats checked, focal %0d scale %0d row step %0d kernel bank %0d ceiling %0d, latency up to %0d",
+               stripe.number, stripe.rows, note, stripe.beats_seen,
+               stripe.set.focal, stripe.set.scale, stripe.set.row_step, stripe.set.kernel_bank, stripe.set.ceiling,
+               stripe.max_latency);
+`else
       $display("stripe %0d: %0d rows, %s%0d beats checked, focal %0d scale %0d row step %0d kernel bank %0d, latency up to %0d",
                stripe.number, stripe.rows, note, stripe.beats_seen,
                stripe.set.focal, stripe.set.scale, stripe.set.row_step, stripe.set.kernel_bank, stripe.max_latency);
+`endif
     end
     $display("%0d output beats checked, %0d of them against either set after a metrology reset",
              model.beats_checked, model.either_beats);
@@ -955,6 +1299,10 @@ module fdc_tb;
     met_presenting = 0;
     met_abort_request = 0;
     met_current = '0;
+`ifdef FDC_CEILING
+    ceiling_started = 0;
+    ceiling_kernels = 0;
+`endif
     met_gap_percent = 0;
     idle_noise = 0;
     marks_driven = 0;
@@ -1000,6 +1348,7 @@ module fdc_tb;
       "metreset": test_met_reset();
       "minreset": test_min_reset();
       "sweep": test_sweep();
+      "ceiling": test_ceiling();
       default: model.bench_fail({"unknown test ", test_name});
     endcase
     finish_run();
