@@ -10,15 +10,23 @@ include eco/ceiling/ceiling.mk
 include tests/tests.mk
 include eco/ceiling/bench.mk
 
-.PHONY: ci bench function signoff-early-check
+.PHONY: ci bench function function-ceiling signoff signoff-early-check
+
+# Both releases, each of both revisions: the flow, the ECOs, sign-off and the
+# project's own scripts
+signoff: signoff-release-1.0 signoff-ceiling
 
 # Landing checks: lock, design, bench and mutants, then the flow through
 # detailed placement with its own checks
-ci: function flow-ci
+ci: function function-ceiling flow-ci
 	$(MAKE) latency-check latency-check-fails LATENCY_RUN=build/signoff/function
 
 function:
 	signoff run signoff/fdc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Release 1.1's bench on the patched copy of the RTL
+function-ceiling: ceiling-rtl
+	signoff run signoff/fdc_1_1.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/function-ceiling
 
 bench:
 	signoff run signoff/fdc.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/bench

@@ -42,7 +42,7 @@ FINAL_GDS = $(FDC_BUILD)/final/fdc.gds
 VIEWS = $(FDC_BUILD)/views
 
 .PHONY: unit-picture release-views signoff-eco-run
-.PHONY: synth floorplan grid place detail cts repair groute droute final gds views picture clock-check clock-check-fails handoff signoff signoff-run signoff-scripts placed-picture equivalence early floorplan-check floorplan-check-fails power-sources flow-ci FORCE
+.PHONY: synth floorplan grid place detail cts repair groute droute final gds views picture clock-check clock-check-fails handoff signoff-release-1.0 signoff-run signoff-scripts placed-picture equivalence early floorplan-check floorplan-check-fails power-sources flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -316,7 +316,7 @@ signoff-eco-run: eco eco-handoff
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/fdc_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/fdc_eco; echo $$? > build/signoff/fdc_eco.status
 
-signoff: signoff-run signoff-scripts signoff-eco-run signoff-eco-scripts
+signoff-release-1.0: signoff-run signoff-scripts signoff-eco-run signoff-eco-scripts
 	test "$$(cat build/signoff/fdc.status)" = 0
 	test "$$(cat build/signoff/fdc_eco.status)" = 0
 
