@@ -183,6 +183,41 @@ reference register, which a port delay can't carry. That is at most
 103.5 ps at the slow corner (revision B, on ``pix_out_*``) and 39.0 ps at the
 fast one.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the output ceiling (interface, Output ceiling) to both
+revisions by a functional ECO on their release 1.0 databases. The top sees
+no change of pins, outline, supplies, clocks or budgets, and the tables
+above hold for it. Its views are committed under ``handoff/release_1_1``,
+and ``make ceiling-handoff-a`` and ``ceiling-handoff-b`` write them, with
+the plain constraints, into ``build/ceiling/a/views`` and
+``build/ceiling/b/views``.
+
+The metrology unit must know that type 0x06 is now the CEILING packet: a
+release 1.0 unit that sends type 0x06 as an unused code sets a ceiling in
+release 1.1. A stream without CEILING packets gives release 1.0's output.
+
+The clock tree is release 1.0's with 24 more flops on existing ``pix_clk``
+leaves, and the insertion delay moves by less than 0.02 ns:
+
+=========  ========  ======  =============  =====
+Clock      Revision  Corner  Insertion, ns  Skew,
+                                            ns
+=========  ========  ======  =============  =====
+pix_clk    A         slow    1.857          0.468
+pix_clk    A         fast    0.773          0.172
+pix_clk    B         slow    1.867          0.473
+pix_clk    B         fast    0.775          0.173
+met_clk    A         slow    1.057          0.090
+met_clk    A         fast    0.423          0.028
+met_clk    B         slow    1.057          0.089
+met_clk    B         fast    0.424          0.028
+=========  ========  ======  =============  =====
+
+The figures are the clock check's on the layouts of the release 1.1 run
+record, which also gives the timing and cell counts against release 1.0.
+
 Routing over the block
 ----------------------
 

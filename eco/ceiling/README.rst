@@ -56,10 +56,14 @@ RTL's (``$(CEILING_BUILD)/synth/fdc.v``, ``make ceiling-synth``).
    restructures unchanged logic from one run to the next, so cones are
    compared by function and not by structure.
 2. The patch is the new registers, the changed register inputs, and the
-   gates of their cones in the new netlist. A cone stops at a net that the
-   revision's database already has with the same function (driven there by
-   the same gate), or its complement, which is then taken through an
-   inverter.
+   gates of their cones in the new netlist. A cone stops at a net of the
+   revision's database that has the same function, or its complement, which
+   is then taken through an inverter. Those functions come from the
+   database's own netlist, because the flow's repairs rewire inverters and
+   buffers: a gate that keeps its synthesized name there need not drive the
+   function that it drives in the synthesized netlist. A first ECO that
+   trusted the names gave six registers a wrong next state, which sign-off's
+   equivalence check found.
 3. The script refuses a patch that removes a register, changes a macro or
    clock gate input, or changes an output port's cone.
 
@@ -91,6 +95,16 @@ On the 1.1 RTL it finds 24 new registers (``u_cfg.pending_ceiling``,
    and hold with every net and cell off the patch held (dont touch),
 10. legalizes the repair's cells, routes in detail, checks antennas and the
     wiring, fills, and writes the database, DEF, netlist and SPEF.
+
+The stage then runs ``scripts/check_patch.py``, which evaluates every
+register, macro and clock gate input and every output port of the edited
+netlist and of the patched RTL's synthesized netlist on 10,240 random
+patterns of their cone boundaries, at densities of ones from 0.1 to 0.9, and
+fails the stage where one differs. It stands ahead of sign-off's
+equivalence proof and takes about half a minute. ``make
+ceiling-check-patch-fails`` runs it on release 1.0's own netlist, which must
+fail with the output register's new flops missing and its data inputs
+changed.
 
 Revision B's ECO runs the same script on revision B's routed database with
 revision B's constraints, and not the pin move on a patched revision A,

@@ -60,6 +60,7 @@ $(CEILING_BUILD)/$(1)/fdc.odb: $(CEILING_BUILD)/$(1)/stamps/eco.sum
 	$$(call check_constraint_log,$$(@D)/eco.log)
 	grep '^eco:' $$(@D)/eco.log | grep -v stitched | grep -v ' on clknet'
 	cat $$(@D)/summary.rpt
+	$$(CHECK_PATCH) --synthesized $$(CURDIR)/$(CEILING_SYNTH) --edited $$(CURDIR)/$$(@D)/fdc.v --report $$(CURDIR)/$$(@D)/check_patch.rpt
 	mv $$@.new $$@
 
 $(CEILING_BUILD)/$(1)/fdc.def $(CEILING_BUILD)/$(1)/fdc.v $(CEILING_BUILD)/$(1)/fdc_slow.spef $(CEILING_BUILD)/$(1)/fdc_fast.spef: $(CEILING_BUILD)/$(1)/fdc.odb
@@ -159,3 +160,14 @@ $(CEILING_BUILD)/%/changes.png: $(CEILING_BUILD)/%/fdc.def $(CEILING_BUILD)/%/ce
 	python3 eco/ceiling/scripts/change_picture.py $(@D)/units.boxes $(@D)/cell_changes.txt $@
 ceiling-pictures: $(CEILING_BUILD)/a/changes.png $(CEILING_BUILD)/b/changes.png
 .SECONDARY: $(CEILING_BUILD)/a/cell_changes.txt $(CEILING_BUILD)/b/cell_changes.txt
+
+# The edited netlist against the patched RTL's synthesized netlist at every
+# register, macro and clock gate input and output port, on random patterns,
+# ahead of sign-off's proof. Release 1.0's own netlist must fail it.
+CHECK_PATCH = cd eco/ceiling/scripts && python3 check_patch.py $(foreach lib,$(LIBERTY_FOR_PATCH),--lib $(lib)) --inserted scan_out
+.PHONY: ceiling-check-patch-fails
+ceiling-check-patch-fails:
+	mkdir -p $(CEILING_BUILD)/fails
+	$(CHECK_PATCH) --synthesized $(CURDIR)/$(CEILING_SYNTH) --edited $(CURDIR)/$(FINAL_NETLIST) --report $(CURDIR)/$(CEILING_BUILD)/fails/check_patch.rpt; test $$? -eq 1
+	grep -q 'missing u_pixel_out.beat_ceiling' $(CEILING_BUILD)/fails/check_patch.rpt
+	grep -q 'differs u_pixel_out.pix_out_data' $(CEILING_BUILD)/fails/check_patch.rpt

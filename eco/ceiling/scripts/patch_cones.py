@@ -125,7 +125,10 @@ def read_functions(libs):
                     text = match.group(1)
                     if re.search(r"\b(IQ|IQN|int_\w+)\b", text):
                         continue
-                    text = re.sub(r"!", " ~", text).replace("*", "&").replace("+", "|")
+                    if text.strip() in ("0", "1"):
+                        text = "mask" if text.strip() == "1" else "0"
+                    else:
+                        text = re.sub(r"!", " ~", text).replace("*", "&").replace("+", "|")
                     functions[(cell, pin)] = text
     return functions
 
@@ -185,6 +188,7 @@ class Values:
                 stack.extend(missing)
                 continue
             values = {p: self.memo[n] for p, n in inputs.items()}
+            values["mask"] = self.mask
             self.memo[top] = eval(function, {}, values) & self.mask
             stack.pop()
         return self.memo[net]
@@ -230,7 +234,7 @@ def main():
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--lib", action="append", required=True)
-    parser.add_argument("--database", help="netlist of the database that the patch goes into")
+    parser.add_argument("--database", required=True, help="netlist of the database that the patch goes into")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -282,20 +286,18 @@ def main():
     if removed or bad:
         raise SystemExit(f"patch_cones: registers removed {removed}, or macro, gate or cell type changes {bad}: not a patch this script makes")
 
-    # Nets that the database already has: driven in the old netlist by a gate
-    # that the database still holds, with the same function of the boundary
-    database = Netlist(args.database, outputs) if args.database else None
+    # Nets that the database already has, with their function taken from the
+    # database's own netlist: the flow's repairs rewire inverters and buffers,
+    # so a gate that keeps its name there need not drive the same function
+    database = Netlist(args.database, outputs)
+    database_signatures = Signatures(database, functions)
     old_nets = {}
-    for net, (name, pin) in old.driver.items():
-        master = old.cells[name][0]
-        if old.is_boundary(name) or master.startswith("sg13g2_tie"):
+    for net, (name, pin) in database.driver.items():
+        master = database.cells[name][0]
+        if database.is_boundary(name) or master.startswith("sg13g2_tie"):
             continue
-        if database is None or name not in database.cells:
-            continue
-        if database.cells[name][0].rsplit("_", 1)[0] != master.rsplit("_", 1)[0]:
-            continue
-        signature = old_signatures.of(net)
-        if signature[0] in (0, old_signatures.rounds[0].mask):
+        signature = database_signatures.of(net)
+        if signature[0] in (0, database_signatures.rounds[0].mask):
             continue
         old_nets.setdefault(signature, (name, pin))
     # A net whose complement the database has is reused through an inverter
