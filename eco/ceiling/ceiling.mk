@@ -36,7 +36,7 @@ ceiling-synth: $(CEILING_RTL)
 # The patch is computed against each revision's own database, since the
 # nets it reuses must stand there.
 LIBERTY_FOR_PATCH = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
-CEILING_INPUTS = eco/ceiling/scripts/functional_eco.tcl eco/ceiling/scripts/patch_cones.py \
+CEILING_INPUTS = eco/ceiling/ceiling.mk eco/ceiling/scripts/functional_eco.tcl eco/ceiling/scripts/patch_cones.py eco/ceiling/scripts/check_patch.py \
     flow/constraints/crossings.sdc flow/constraints/func.sdc flow/constraints/shift.sdc \
     eco/constraints/func.sdc eco/constraints/shift.sdc flow/settings.tcl flow/scripts/load.tcl \
     flow/scripts/timing_reports.tcl flow/scripts/check_supply.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS)
@@ -171,3 +171,12 @@ ceiling-check-patch-fails:
 	$(CHECK_PATCH) --synthesized $(CURDIR)/$(CEILING_SYNTH) --edited $(CURDIR)/$(FINAL_NETLIST) --report $(CURDIR)/$(CEILING_BUILD)/fails/check_patch.rpt; test $$? -eq 1
 	grep -q 'missing u_pixel_out.beat_ceiling' $(CEILING_BUILD)/fails/check_patch.rpt
 	grep -q 'differs u_pixel_out.pix_out_data' $(CEILING_BUILD)/fails/check_patch.rpt
+
+# The edited netlist against the patched RTL, by the project's equivalence
+# checker with the hints of the patched RTL's synthesis
+.PHONY: ceiling-equivalence-a ceiling-equivalence-b
+ceiling-equivalence-a ceiling-equivalence-b: FDC_BUILD = $(CEILING_BUILD)
+ceiling-equivalence-a:
+	$(call run_equivalence,$(CEILING_BUILD)/a/fdc.v,$(CEILING_BUILD)/synth/stages)
+ceiling-equivalence-b:
+	$(call run_equivalence,$(CEILING_BUILD)/b/fdc.v,$(CEILING_BUILD)/synth/stages)

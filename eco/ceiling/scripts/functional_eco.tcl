@@ -418,10 +418,11 @@ proc net_loads {net} {
     return $loads
 }
 set removed {}
+set dead_candidates [lmap net $dead_candidates { $net getName }]
 while {[llength $dead_candidates]} {
-    set net [lindex $dead_candidates 0]
+    set net [$block findNet [lindex $dead_candidates 0]]
     set dead_candidates [lrange $dead_candidates 1 end]
-    if {[net_loads $net] > 0 || [$net isSpecial]} continue
+    if {$net eq "NULL" || [net_loads $net] > 0 || [$net isSpecial]} continue
     set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
     foreach inst $drivers {
         set master [$inst getMaster]
@@ -430,7 +431,7 @@ while {[llength $dead_candidates]} {
         if {[llength [lmap output $outputs { expr {$output ne "NULL" && [net_loads $output] ? 1 : [continue]} }]]} continue
         foreach iterm [$inst getITerms] {
             set input [$iterm getNet]
-            if {$input ne "NULL" && [$iterm isInputSignal] && ![$input isSpecial]} { lappend dead_candidates $input }
+            if {$input ne "NULL" && [$iterm isInputSignal] && ![$input isSpecial]} { lappend dead_candidates [$input getName] }
         }
         lappend removed [$inst getName]
         odb::dbInst_destroy $inst

@@ -300,6 +300,7 @@ def main():
         if signature[0] in (0, database_signatures.rounds[0].mask):
             continue
         old_nets.setdefault(signature, (name, pin))
+
     # A net whose complement the database has is reused through an inverter
     reused = {}
     inverted = {}
@@ -333,9 +334,11 @@ def main():
 
     # Nets of the patch: inside (driven by a patch gate) or at its boundary
     def boundary(net):
+        source = new.driver.get(net)
+        if source is not None and source[0] in cells:
+            return ["new", net]
         if net in reused:
             return ["reuse", *reused[net]]
-        source = new.driver.get(net)
         if source is None:
             if net.split("[")[0] in new.ports:
                 return ["port", net]
