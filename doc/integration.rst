@@ -199,20 +199,20 @@ release 1.0 unit that sends type 0x06 as an unused code sets a ceiling in
 release 1.1. A stream without CEILING packets gives release 1.0's output.
 
 The clock tree is release 1.0's with 24 more flops on existing ``pix_clk``
-leaves, and the insertion delay moves by less than 0.02 ns:
+leaves, and the insertion delay moves by less than 0.03 ns:
 
 =========  ========  ======  =============  =====
 Clock      Revision  Corner  Insertion, ns  Skew,
                                             ns
 =========  ========  ======  =============  =====
-pix_clk    A         slow    1.857          0.468
-pix_clk    A         fast    0.773          0.172
-pix_clk    B         slow    1.867          0.473
-pix_clk    B         fast    0.775          0.173
-met_clk    A         slow    1.057          0.090
-met_clk    A         fast    0.423          0.028
-met_clk    B         slow    1.057          0.089
-met_clk    B         fast    0.424          0.028
+pix_clk    A         slow    1.873          0.485
+pix_clk    A         fast    0.772          0.172
+pix_clk    B         slow    1.875          0.485
+pix_clk    B         fast    0.774          0.173
+met_clk    A         slow    1.056          0.088
+met_clk    A         fast    0.423          0.027
+met_clk    B         slow    1.062          0.093
+met_clk    B         fast    0.425          0.029
 =========  ========  ======  =============  =====
 
 The figures are the clock check's on the layouts of the release 1.1 run

@@ -31,3 +31,5 @@ eco-closure,2026-12-25,9a1b452,final,0.692,0.000,0.041,,0,1455073,revision B by 
 clean-checkout,2026-12-25,64ba777,signoff,0.713,0.000,0.067,1,0,1455051,make signoff on a fresh clone: revision A SIGNOFF PASS and its own scripts pass; revision B in runs/signoff-clean.rst
 release-a,2026-12-25,64ba777,signoff,0.713,0.000,0.067,1,0,1455051,signoff run --release of fdc: SIGNOFF PASS (31 passed)
 release-b,2026-12-25,64ba777,signoff,0.711,0.000,0.067,,0,1455073,signoff run --release of fdc_eco: SIGNOFF PASS (32 passed)
+ceiling-a,2026-12-25,after 44d4df6,signoff,0.651,0.000,0.068,,0,1459953,release 1.1 of revision A by functional ECO: 379 of 37177 cells (1.02%); pix_clk skew 0.485/0.172 ns; sign-off passes but equiv (15 registers of lane 2's first product undecided) and record (no row yet)
+ceiling-b,2026-12-25,after 44d4df6,signoff,0.618,0.000,0.067,,0,1459890,release 1.1 of revision B by functional ECO: 375 of 37174 cells (1.01%); pix_clk skew 0.485/0.173 ns; sign-off passes but equiv and record as for A

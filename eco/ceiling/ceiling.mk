@@ -36,7 +36,7 @@ ceiling-synth: $(CEILING_RTL)
 # The patch is computed against each revision's own database, since the
 # nets it reuses must stand there.
 LIBERTY_FOR_PATCH = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
-CEILING_INPUTS = eco/ceiling/ceiling.mk eco/ceiling/scripts/functional_eco.tcl eco/ceiling/scripts/patch_cones.py eco/ceiling/scripts/check_patch.py \
+CEILING_INPUTS = eco/ceiling/scripts/functional_eco.tcl eco/ceiling/scripts/patch_cones.py eco/ceiling/scripts/check_patch.py \
     flow/constraints/crossings.sdc flow/constraints/func.sdc flow/constraints/shift.sdc \
     eco/constraints/func.sdc eco/constraints/shift.sdc flow/settings.tcl flow/scripts/load.tcl \
     flow/scripts/timing_reports.tcl flow/scripts/check_supply.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS)
@@ -137,7 +137,7 @@ ceiling-scan-shift-$(1): $(CEILING_BUILD)/$(1)/fdc.v tests/scan/trace_chains.tcl
 ceiling-reset-$(1): $(CEILING_BUILD)/$(1)/fdc.v tests/reset/reset_tb.sv
 	$$(call reset_run,$$(TESTS_BUILD)/reset/ceiling_$(1),$(CEILING_BUILD)/$(1)/fdc.v)
 
-ceiling-scripts-$(1): ceiling-count-$(1) ceiling-clock-check-$(1) ceiling-handoff-sdc-check-$(1) ceiling-scan-shift-$(1) ceiling-reset-$(1)
+ceiling-scripts-$(1): ceiling-count-$(1) ceiling-clock-check-$(1) ceiling-handoff-sdc-check-$(1) ceiling-scan-shift-$(1) ceiling-reset-$(1) ceiling-equivalence-$(1)
 	tclsh tests/latency/latency_check.tcl "$$$$(ls build/signoff/$(4)/bench/run.test=workload*.log 2>/dev/null | head -1)"
 
 signoff-ceiling-run-$(1): ceiling-rtl ceiling-eco-$(1) ceiling-handoff-$(1)
@@ -176,6 +176,8 @@ ceiling-check-patch-fails:
 # checker with the hints of the patched RTL's synthesis
 .PHONY: ceiling-equivalence-a ceiling-equivalence-b
 ceiling-equivalence-a ceiling-equivalence-b: FDC_BUILD = $(CEILING_BUILD)
+ceiling-equivalence-a: EQUIV_DIR = $(realpath $(CEILING_BUILD))/a/equivalence
+ceiling-equivalence-b: EQUIV_DIR = $(realpath $(CEILING_BUILD))/b/equivalence
 ceiling-equivalence-a:
 	$(call run_equivalence,$(CEILING_BUILD)/a/fdc.v,$(CEILING_BUILD)/synth/stages)
 ceiling-equivalence-b:

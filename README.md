@@ -10,6 +10,8 @@ a fixed latency of 522 cycles. Height tiles and configuration arrive on a
 IHP SG13G2, with twelve SRAM macros, closed flat as one level. It ships in two
 revisions: A, the routed base with the metrology stream on the north edge,
 and B, made from A by an ECO that moves the stream to the south edge.
+Release 1.1 adds a per-stripe output ceiling to both revisions by a
+functional ECO on their release 1.0 databases.
 
 ![Routed layout of fdc, revision A](runs/closure-layout.png)
 
@@ -43,66 +45,97 @@ except where the last column names another run of `runs/`.
 | Power (workload) | none | 77.8 mW | 78.0 mW | clean checkout |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (clean checkout); release run SIGNOFF PASS | SIGNOFF PASS, 30 passed (clean checkout); release run SIGNOFF PASS, 32 passed | clean checkout, release |
 
+## Release 1.1
+
+Release 1.1 clamps every output pixel to a ceiling that the new CEILING
+packet (type 0x06) sets in each stripe set (`doc/interface.rst`, Output
+ceiling). The RTL change is a patch of the frozen RTL (`eco/ceiling/`),
+and each revision gets it by a functional ECO on its release 1.0 database
+(run record `runs/ceiling.rst`). Figures from the whole sign-off runs and
+the project's own scripts on the ECO layouts of the working tree after
+commit 44d4df6:
+
+| Target | Specification | Revision A, 1.1 | Revision B, 1.1 |
+|---|---|---|---|
+| Setup slack, every mode and corner | 0 or more | +0.651 ns (1.0: +0.713) | +0.618 ns (1.0: +0.711) |
+| Hold slack | 0 or more | +0.068 ns (1.0: +0.067) | +0.067 ns (1.0: +0.067) |
+| pix_clk insertion, slow / fast | 3.0 ns or less | 1.873 / 0.772 ns | 1.875 / 0.774 ns |
+| pix_clk skew, slow / fast | 0.6 ns, 0.5 ns kept | 0.485 / 0.172 ns | 0.485 / 0.173 ns |
+| Cells changed against release 1.0 | at most 4% | 379 of 37,177 (1.02%) | 375 of 37,174 (1.01%) |
+| Pixel latency | 524 cycles | 522 cycles | 522 cycles |
+| Coverage of the patched RTL | 99% lines, 98% branches | 99.3%, 98.9% | same RTL |
+| Power (workload) | none | 78.2 mW | 78.4 mW |
+| Equivalence with the resynthesized netlist | proved | 15 registers undecided (pending) | 15 undecided (pending) |
+| Sign-off | SIGNOFF PASS | every check but equivalence passed | every check but equivalence passed |
+
+Release 1.1 is **not signed off**: sign-off's equivalence check leaves 15
+register next states of lane 2's first product, a multiplier that the patch
+does not touch, undecided between the edited netlists and the resynthesized
+patched netlist, after four attempts (`signoff/pending`, `runs/ceiling.rst`).
+The project's equivalence checker proves the edited netlists of both
+revisions equal to the patched RTL, and sign-off's RTL comparison passes on
+both. Every other check of both configurations passes.
+
 ## Status
 
-Revision A is **signed off**: `make signoff` on a clean checkout of commit
-64ba777 gave SIGNOFF PASS for `signoff/fdc.toml` (29 checks passed, 5 not
-applicable) and every own script passed on it, and `signoff run --release`
-gave SIGNOFF PASS on the same layout (`runs/signoff-clean.rst`). It is the
-base database of the ECO. Revision B is **signed off** by its release run, SIGNOFF PASS for
-`signoff/fdc_eco.toml` (32 checks passed, 2 not applicable), and its own
-scripts passed: clock check, scan shift through all eight chains, four-state
-reset and latency (`runs/eco.rst`). The clean checkout's `make signoff` gave SIGNOFF PASS for it too (30 checks passed, 4 not applicable), and its own scripts passed there; the whole `make signoff` ended with exit 0. The ECO changes 38 of 37,177
+Release 1.0 is **signed off** in both revisions. Revision A: `make signoff`
+on a clean checkout of commit 64ba777 gave SIGNOFF PASS for `signoff/fdc.toml`
+(29 checks passed, 5 not applicable) and every own script passed on it, and
+`signoff run --release` gave SIGNOFF PASS on the same layout
+(`runs/signoff-clean.rst`). It is the base database of the ECOs. Revision B
+is signed off by its release run, SIGNOFF PASS for `signoff/fdc_eco.toml` (32
+checks passed, 2 not applicable), and its own scripts passed: clock check,
+scan shift through all eight chains, four-state reset and latency
+(`runs/eco.rst`). The clean checkout's `make signoff` gave SIGNOFF PASS for it
+too (30 checks passed, 4 not applicable). The pin ECO changes 38 of 37,177
 standard cells (0.10%) against the 4% allowance.
 
 Closed:
 - Specification (`doc/specification.rst`, `doc/interface.rst`), the design
-  review with every finding and its cover, the clock structure's cases
-  included (`doc/design_review.rst`), and integration notes for both
-  revisions (`doc/integration.rst`).
-- RTL of every unit at full size, `LANES` = 4, frozen at commit 31c597c. The
-  testbench's eleven runs pass, coverage is 99.3% of lines and 98.8% of
-  branches, and the mutant check catches 30 of 30 and 17 of 20 control
-  mutants.
+  review with every finding and its cover, the clock structure's cases and
+  the output ceiling's included (`doc/design_review.rst`), and integration
+  notes for both revisions and both releases (`doc/integration.rst`).
+- RTL of every unit at full size, `LANES` = 4, frozen at commit 31c597c;
+  release 1.1's change as a patch in `eco/ceiling/`. The testbench's eleven
+  runs of release 1.0 pass on both RTLs, and the `ceiling` run on the
+  patched one. Coverage is 99.3% of lines and 98.8% of branches (1.0) and
+  99.3% and 98.9% (1.1); sign-off's mutant check catches 30 of 30 and 17 of
+  20 control mutants on both, and the project's 20 mutants of the ceiling's
+  path are caught but for two listed with reasons.
 - The flow from synthesis to GDS, with the fixed outline, floorplan, pins,
   power grid, scan chains, the `pix_clk` trunk and the SRAM clock branches by
   script, timing and repair in both modes at both corners with sign-off's
   wire capacitance (`runs/closure.rst`).
 - Revision B by a scripted ECO on the routed base (`eco/`, `runs/eco.rst`),
-  with its own sign-off configuration `signoff/fdc_eco.toml`.
-- Hand-off of both revisions by `make handoff` and `make eco-handoff`:
-  database, GDS, abstract, Liberty at both corners, netlist, SPEF at both
-  corners, plain SDC per mode and corner, pin-order file. The abstracts and
-  timing models are committed in `handoff/` and compared by sign-off.
-- The project's own scripts on both revisions: clock insertion and skew, scan
+  and release 1.1 of both revisions by a scripted functional ECO
+  (`eco/ceiling/`, `runs/ceiling.rst`), each with its own sign-off
+  configuration.
+- Hand-off of every revision and release: database, GDS, abstract, Liberty
+  at both corners, netlist, SPEF at both corners, plain SDC per mode and
+  corner, pin-order file. The abstracts and timing models are committed in
+  `handoff/` and compared by sign-off. The plain SDC is now timed against the
+  block's constraints by script on every routed database (`make
+  handoff-sdc-check` and its siblings); that check found release 1.0's plain
+  SDC optimistic by up to 82 ps at the inputs, which the present hand-off
+  script corrects with separate late and early port delays.
+- The project's own scripts on every layout: clock insertion and skew, scan
   shift through all eight chains, the four-state reset simulation, pixel
-  latency, and on revision A the floorplan targets, each seen failing once on
+  latency, the plain SDC check, on revision A the floorplan targets, and on
+  release 1.1 the cell count and the patch check, each seen failing once on
   a bad input.
 
-Open, weak or not run (`signoff/pending` holds the first two):
+Open, weak or not run (`signoff/pending` holds the first three):
+- Release 1.1's equivalence with the resynthesized netlist (above).
 - pix_clk skew on a second placement of the netlist is 0.618 ns at the slow
   corner, over the 0.5 ns target and the 0.6 ns limit; the base, whose tree
-  the ECO freezes, has 0.466 ns.
+  the ECOs freeze, has 0.466 ns.
 - The global route of the base ends 1 track over the adjusted capacity on one
   gcell edge, and the trial with the south pins 4 tracks; the detailed routes
   are clean.
-- Three mutants survive that no legal input shows at the ports
-  (`tb/README.rst`).
+- Three mutants survive that no legal input shows at the ports, and two of
+  the ceiling's own (`tb/README.rst`).
 - Density and metal fill were not checked on the block; they belong to the
   top (`doc/integration.rst`).
-- The plain hand-off SDC was compared with the block's constraints by hand
-  once, on the previous layout.
-
-## Release 1.0
-
-Release 1.0 of `fdc` is commit 64ba777: both configurations gave SIGNOFF
-PASS with `signoff run --release` on its files and layouts, revision B with
-the record rows that a `--record` run of the same layout had written and
-that the following commit adds to `runs/signoff.csv`. The commits after it
-add only the records and documents of those runs. The two items listed as
-open above stand in `signoff/pending` as the project's own rows; they are
-targets of the closure beyond the specification's limits, and the release
-runs do not judge them.
 
 ## Layout of the repository
 
@@ -112,8 +145,8 @@ runs do not judge them.
 | `tb/` | reference model and self-checking top-level testbench |
 | `tests/` | scan-shift simulation of the netlist, four-state reset simulation, inputs for the project's own checks |
 | `flow/` | constraints by mode, the layout flow (one Tcl script per stage), pin order, the project's own checks |
-| `eco/` | revision B: its pin order, constraints, ECO script and cell count |
-| `handoff/` | the committed abstracts and timing models of both revisions |
+| `eco/` | revision B: its pin order, constraints, ECO script and cell count; `eco/ceiling/` release 1.1: the RTL patch, its design file, the functional ECO and its checks |
+| `handoff/` | the committed abstracts and timing models of both revisions, and under `release_1_1/` those of release 1.1 |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, and which tool runs each step |
 | `signoff/` | sign-off configurations of both revisions, the specification's locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
@@ -131,13 +164,15 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks, then the
+It runs sign-off's lock, design, bench, coverage and mutant checks, release
+1.1's bench on the patched RTL, then the
 flow through detailed placement, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply,
 proves the placed netlist equal to the RTL, runs sign-off's early checks on
 the placed design, and holds it to the floorplan and scan targets.
 
-`make signoff` rebuilds both revisions from a clean checkout, the ECO
-included, runs the whole sign-off of each configuration and the project's
-own scripts on each, and fails if any of them fails. Build results go to
-`build/`.
+`make signoff` rebuilds both revisions of both releases from a clean
+checkout, the ECOs included, runs the whole sign-off of each of the four
+configurations and the project's own scripts on each, and fails if any of
+them fails; `make signoff-release-1.0` and `make signoff-ceiling` do one
+release each. Build results go to `build/`.
