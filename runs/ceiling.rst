@@ -171,11 +171,15 @@ is not signed off on equivalence.
 Sign-off
 --------
 
-Both whole runs gave every check but equivalence and the record a pass (the
-record had no row yet)::
+The first whole runs failed only equivalence and the record, which had no
+row yet. With the equivalence item listed as pending, the runs with
+``--record`` on the same layouts wrote release 1.1's rows of
+``runs/signoff.csv`` and ended::
 
-    SIGNOFF FAIL fdc_1_1 (not signed off): 30 passed; failed: equiv, record; not applicable: levels, faults
-    SIGNOFF FAIL fdc_eco_1_1 (not signed off): 30 passed; failed: equiv, record; not applicable: levels, faults
+    OPEN  equiv        5 of 6 items passed, 1202 s
+    PASS  drc          3 of 3 items passed, 2969 s
+    SIGNOFF OPEN fdc_1_1 (not signed off): 30 passed; open: equiv; not applicable: levels, faults, record
+    SIGNOFF OPEN fdc_eco_1_1 (not signed off): 30 passed; open: equiv; not applicable: levels, faults, record
 
 The frozen check held ports, pins, pin order, outline and the clock tree,
 with the 24 new flops excepted. Gate simulation ran all 12 bench runs on the

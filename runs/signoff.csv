@@ -13,6 +13,21 @@ fdc,setup_slack_ns,0.713473
 fdc,synth_cells,29783
 fdc,timed_endpoints,18048
 fdc,wire_length_um,2.4341e+06
+fdc_1_1,bench_mpixel_per_s,560.07
+fdc_1_1,cell_area_um2,589656
+fdc_1_1,core_area_um2,2.56441e+06
+fdc_1_1,die_area_um2,2.63633e+06
+fdc_1_1,eco_cell_share,0.0101931
+fdc_1_1,excepted_endpoints,632
+fdc_1_1,exceptions,15
+fdc_1_1,hold_slack_ns,0.067584
+fdc_1_1,max_delays_ns,7
+fdc_1_1,period_ns,7.142
+fdc_1_1,power_mw,78.228
+fdc_1_1,setup_slack_ns,0.650639
+fdc_1_1,synth_cells,29801
+fdc_1_1,timed_endpoints,18144
+fdc_1_1,wire_length_um,2.51976e+06
 fdc_eco,bench_mpixel_per_s,560.07
 fdc_eco,cell_area_um2,584721
 fdc_eco,core_area_um2,2.56441e+06
@@ -28,3 +43,18 @@ fdc_eco,setup_slack_ns,0.710854
 fdc_eco,synth_cells,29783
 fdc_eco,timed_endpoints,18048
 fdc_eco,wire_length_um,2.45711e+06
+fdc_eco_1_1,bench_mpixel_per_s,560.07
+fdc_eco_1_1,cell_area_um2,589593
+fdc_eco_1_1,core_area_um2,2.56441e+06
+fdc_eco_1_1,die_area_um2,2.63633e+06
+fdc_eco_1_1,eco_cell_share,0.0100863
+fdc_eco_1_1,excepted_endpoints,632
+fdc_eco_1_1,exceptions,15
+fdc_eco_1_1,hold_slack_ns,0.067473
+fdc_eco_1_1,max_delays_ns,7
+fdc_eco_1_1,period_ns,7.142
+fdc_eco_1_1,power_mw,78.3697
+fdc_eco_1_1,setup_slack_ns,0.618224
+fdc_eco_1_1,synth_cells,29801
+fdc_eco_1_1,timed_endpoints,18144
+fdc_eco_1_1,wire_length_um,2.54398e+06
