@@ -14,7 +14,12 @@ include eco/ceiling/bench.mk
 
 # Both releases, each of both revisions: the flow, the ECOs, sign-off and the
 # project's own scripts
-signoff: signoff-release-1.0 signoff-ceiling
+signoff:
+	$(MAKE) --no-print-directory signoff-run signoff-eco-run signoff-ceiling-run-a signoff-ceiling-run-b
+	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts ceiling-scripts-a ceiling-scripts-b
+	for name in fdc fdc_eco fdc_1_1 fdc_eco_1_1; do \
+	    echo "$$name: sign-off exit $$(cat build/signoff/$$name.status)"; test "$$(cat build/signoff/$$name.status)" = 0 || status=1; \
+	done; exit $${status:-0}
 
 # Landing checks: lock, design, bench and mutants, then the flow through
 # detailed placement with its own checks

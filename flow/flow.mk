@@ -316,7 +316,11 @@ signoff-eco-run: eco eco-handoff
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/fdc_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/fdc_eco; echo $$? > build/signoff/fdc_eco.status
 
-signoff-release-1.0: signoff-run signoff-scripts signoff-eco-run signoff-eco-scripts
+# The scripts read what the sign-off runs and the hand-off wrote, so they
+# start once both runs are over, also under make -j
+signoff-release-1.0:
+	$(MAKE) --no-print-directory signoff-run signoff-eco-run
+	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts
 	test "$$(cat build/signoff/fdc.status)" = 0
 	test "$$(cat build/signoff/fdc_eco.status)" = 0
 

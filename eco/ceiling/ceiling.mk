@@ -149,7 +149,9 @@ $(eval $(call ceiling_release,a,A,flow/constraints,fdc_1_1))
 $(eval $(call ceiling_release,b,B,eco/constraints,fdc_eco_1_1))
 
 .PHONY: signoff-ceiling
-signoff-ceiling: signoff-ceiling-run-a ceiling-scripts-a signoff-ceiling-run-b ceiling-scripts-b
+signoff-ceiling:
+	$(MAKE) --no-print-directory signoff-ceiling-run-a signoff-ceiling-run-b
+	$(MAKE) --no-print-directory -k ceiling-scripts-a ceiling-scripts-b
 	test "$$(cat build/signoff/fdc_1_1.status)" = 0
 	test "$$(cat build/signoff/fdc_eco_1_1.status)" = 0
 
