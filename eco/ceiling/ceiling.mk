@@ -28,7 +28,10 @@ $(CEILING_BUILD)/stamps/rtl.sum: $(CEILING_PATCH) $(FROZEN_RTL) FORCE
 
 # The patched RTL synthesized with release 1.0's synthesis script and
 # settings, as the flow's own synthesis stage in a build folder of its own
-ceiling-synth: $(CEILING_RTL)
+# The stage's own stamp decides whether it runs, as in the flow.
+ceiling-synth: $(CEILING_SYNTH)
+
+$(CEILING_SYNTH): $(CEILING_RTL) FORCE
 	$(MAKE) --no-print-directory synth FDC_BUILD=$(CEILING_BUILD) RTL_FILES="$(CEILING_RTL)"
 
 # Functional patch and ECO of one revision
