@@ -28,11 +28,15 @@ $(CEILING_BUILD)/stamps/rtl.sum: $(CEILING_PATCH) $(FROZEN_RTL) FORCE
 
 # The patched RTL synthesized with release 1.0's synthesis script and
 # settings, as the flow's own synthesis stage in a build folder of its own
-# The stage's own stamp decides whether it runs, as in the flow.
+# The stage's own stamp decides whether it runs, as in the flow. The
+# synthesis make below is this one with the patched build folder, where the
+# flow's own rule makes the file, so the rule stands only outside it.
 ceiling-synth: $(CEILING_SYNTH)
 
+ifneq ($(abspath $(SYNTH_NETLIST)),$(abspath $(CEILING_SYNTH)))
 $(CEILING_SYNTH): $(CEILING_RTL) FORCE
 	$(MAKE) --no-print-directory synth FDC_BUILD=$(CEILING_BUILD) RTL_FILES="$(CEILING_RTL)"
+endif
 
 # Functional patch and ECO of one revision
 # $(call ceiling_revision,LETTER,START_DB,START_NETLIST,MODE_SDC_DIR)
