@@ -5,9 +5,9 @@ Release 1.1 adds the output ceiling (interface, Output ceiling) to both
 revisions of release 1.0 by a functional ECO on their routed databases
 (``make ceiling-eco-a`` and ``ceiling-eco-b``, the ECO's notes in
 ``eco/ceiling/README.rst``). The RTL change is ``eco/ceiling/ceiling.patch``
-on a copy of the frozen RTL. The figures below come from the layouts of the
-working tree after commit 44d4df6, which gives the same databases, and from
-the whole sign-off runs on them.
+on a copy of the frozen RTL. The figures below come from the ECO layouts
+built with the scripts of commit ddb12d7, and from the whole sign-off runs
+on them.
 
 .. image:: ceiling-layout.png
 

@@ -33,3 +33,5 @@ release-a,2026-12-25,64ba777,signoff,0.713,0.000,0.067,1,0,1455051,signoff run -
 release-b,2026-12-25,64ba777,signoff,0.711,0.000,0.067,,0,1455073,signoff run --release of fdc_eco: SIGNOFF PASS (32 passed)
 ceiling-a,2026-12-25,after 44d4df6,signoff,0.651,0.000,0.068,,0,1459953,release 1.1 of revision A by functional ECO: 379 of 37177 cells (1.02%); pix_clk skew 0.485/0.172 ns; sign-off passes but equiv (15 registers of lane 2's first product undecided) and record (no row yet)
 ceiling-b,2026-12-25,after 44d4df6,signoff,0.618,0.000,0.067,,0,1459890,release 1.1 of revision B by functional ECO: 375 of 37174 cells (1.01%); pix_clk skew 0.485/0.173 ns; sign-off passes but equiv and record as for A
+release-clone-a,2026-12-25,5e540d7,signoff,0.713,0.000,0.067,1,0,1455051,make -j4 signoff with --release on a fresh clone: fdc SIGNOFF PASS (30 passed); release 1.1 not built in that clone
+release-clone-b,2026-12-25,5e540d7,signoff,0.711,0.000,0.067,,0,1455073,same clone: fdc_eco SIGNOFF PASS (31 passed)

@@ -52,8 +52,7 @@ packet (type 0x06) sets in each stripe set (`doc/interface.rst`, Output
 ceiling). The RTL change is a patch of the frozen RTL (`eco/ceiling/`),
 and each revision gets it by a functional ECO on its release 1.0 database
 (run record `runs/ceiling.rst`). Figures from the whole sign-off runs and
-the project's own scripts on the ECO layouts of the working tree after
-commit 44d4df6:
+the project's own scripts on the ECO layouts of commit ddb12d7:
 
 | Target | Specification | Revision A, 1.1 | Revision B, 1.1 |
 |---|---|---|---|
@@ -75,6 +74,22 @@ patched netlist, after four attempts (`signoff/pending`, `runs/ceiling.rst`).
 The project's equivalence checker proves the edited netlists of both
 revisions equal to the patched RTL, and sign-off's RTL comparison passes on
 both. Every other check of both configurations passes.
+
+## Releases
+
+Release 1.0 was first released at commit 64ba777, but its release run of
+revision B read record rows that only the following commit added. It is
+re-issued at commit 005d54a, whose tree holds the records of both releases
+(`runs/signoff.csv`), with the plain hand-off SDC corrected; its databases,
+abstracts and timing models are release 1.0's. The release runs and the
+clean-clone `make signoff` of the re-issue are recorded in
+`runs/release.rst`.
+
+Release 1.1's records are in the same commit, 005d54a. It is not signed
+off, since its equivalence item is open (above), and `signoff run
+--release`, which allows nothing open, can't pass it. The clone of 5e540d7
+did not build it (a make rule called itself, fixed in 3fe64cb), and no
+clean clone of 3fe64cb was run in this session.
 
 ## Status
 
