@@ -10,3 +10,8 @@ set clock_tree_options [list -max_skew $clock_tree_skew]
 proc balance_clock_tree {} {
     repair_clock_tree -max_skew $::clock_tree_skew -no_timing -judge_by skew -rounds 3
 }
+
+# A second placement of the same netlist starts the placer from another seed
+if {[info exists ::env(FLOW_PLACEMENT_SEED)] && $::env(FLOW_PLACEMENT_SEED) ne ""} {
+    set placement_options [list -random_seed $::env(FLOW_PLACEMENT_SEED)]
+}

@@ -26,8 +26,12 @@ set_design_rules -same_polarity
 read_rtl -top fdc -parameter LANES=$lanes {*}$rtl_files
 link_design fdc
 
-read_sdc -read_dir /opt/signoff flow/constraints/func.sdc
-read_sdc flow/constraints/crossings.sdc
+# Mission-mode constraints of the settings, the first of which sources the sign-off helper
+set func_constraints [dict get $mode_constraints func]
+read_sdc -read_dir /opt/signoff [lindex $func_constraints 0]
+foreach sdc [lrange $func_constraints 1 end] {
+    read_sdc $sdc
+}
 
 synthesize -stages $out_dir/stages
 write_netlist -flat $out_dir/fdc.v
