@@ -20,8 +20,21 @@ space := $(empty) $(empty)
 
 include tools/tools.mk
 
-CONSTRAINTS = flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/crossings.sdc
-LOAD = flow/settings.tcl flow/scripts/load.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS)
+# A speed grade gives its own settings file, constraints (func, shift and
+# crossings, in that order), pin order and floorplan inputs
+CONSTRAINTS ?= flow/constraints/func.sdc flow/constraints/shift.sdc flow/constraints/crossings.sdc
+GRADE_SETTINGS ?=
+PIN_ORDER ?= flow/pins/fdc.pins
+FLOORPLAN_INPUTS ?= flow/pins/fdc.pins
+ifneq ($(GRADE_SETTINGS),)
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
+endif
+# A second placement of the same netlist, in a build folder of its own
+PLACEMENT_SEED ?=
+ifneq ($(PLACEMENT_SEED),)
+export FLOW_PLACEMENT_SEED := $(PLACEMENT_SEED)
+endif
+LOAD = flow/settings.tcl $(GRADE_SETTINGS) flow/scripts/load.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS)
 REPORTS = flow/scripts/timing_reports.tcl flow/scripts/check_supply.tcl
 
 SYNTH_NETLIST = $(FDC_BUILD)/synth/fdc.v
@@ -65,14 +78,14 @@ $(FDC_BUILD)/stamps:
 
 define content_stamp
 $(FDC_BUILD)/stamps/$(1).sum: $(2) FORCE | $(FDC_BUILD)/stamps
-	@{ echo "LANES=$(LANES)"; sha256sum $(2); } > $$@.new
+	@{ echo "LANES=$(LANES)$(if $(PLACEMENT_SEED), SEED=$(PLACEMENT_SEED))"; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call content_stamp,synth,tools/synth.tcl tools/tools.mk flow/flow.mk flow/settings.tcl $(CONSTRAINTS) $(RTL_FILES)))
-$(eval $(call content_stamp,floorplan,$(LOAD) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/unit_region.tcl flow/pins/fdc.pins $(SYNTH_NETLIST)))
+$(eval $(call content_stamp,synth,tools/synth.tcl tools/tools.mk flow/flow.mk flow/settings.tcl $(GRADE_SETTINGS) $(CONSTRAINTS) $(RTL_FILES)))
+$(eval $(call content_stamp,floorplan,$(LOAD) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/unit_region.tcl $(FLOORPLAN_INPUTS) $(SYNTH_NETLIST)))
 $(eval $(call content_stamp,grid,$(LOAD) flow/scripts/grid.tcl flow/scripts/check_supply.tcl $(FLOORPLAN_DB)))
-$(eval $(call content_stamp,place,$(LOAD) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_supply.tcl $(GRID_DB)))
+$(eval $(call content_stamp,place,$(LOAD) flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_supply.tcl $(GRID_DB)))
 $(eval $(call content_stamp,detail,$(LOAD) flow/scripts/detail.tcl flow/scripts/check_supply.tcl $(PLACE_DB)))
 $(eval $(call content_stamp,cts,$(LOAD) flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_macros.tcl $(REPORTS) $(DETAIL_DB)))
 $(eval $(call content_stamp,repair,$(LOAD) flow/scripts/repair.tcl $(REPORTS) $(CTS_DB)))
@@ -165,8 +178,8 @@ $(FDC_BUILD)/final/fdc.png: $(FINAL_DEF) flow/scripts/picture.tcl
 # would otherwise be counted into every arc.
 $(VIEWS)/view.sdc: $(CONSTRAINTS)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' flow/constraints/func.sdc > $@
-	cat flow/constraints/crossings.sdc >> $@
+	grep -v '^set_driving_cell' $(firstword $(CONSTRAINTS)) > $@
+	cat $(lastword $(CONSTRAINTS)) >> $@
 
 $(VIEWS)/fdc_%.lib $(VIEWS)/fdc_%.spef: $(FINAL_DB) $(VIEWS)/view.sdc flow/scripts/views.tcl
 	FLOW_CORNER=$* FLOW_INPUT_DB=$(FINAL_DB) FLOW_VIEW_SDC=$(VIEWS)/view.sdc FLOW_OUTPUT_DIR=$(VIEWS) \
@@ -187,17 +200,18 @@ define release_view
 	    *) echo "# fdc, revision $(3): $(4), written by make views";; esac; tail -n +2 $(1); } > $(2)
 endef
 RELEASE = $(VIEWS)/release
+RELEASE_REVISION ?= A
 $(RELEASE)/fdc.lef: $(VIEWS)/fdc.lef
-	$(call release_view,$<,$@,A,abstract)
+	$(call release_view,$<,$@,$(RELEASE_REVISION),abstract)
 $(RELEASE)/fdc_%.lib: $(VIEWS)/fdc_%.lib
-	$(call release_view,$<,$@,A,timing model at the $* corner)
+	$(call release_view,$<,$@,$(RELEASE_REVISION),timing model at the $* corner)
 release-views: $(RELEASE)/fdc.lef $(RELEASE)/fdc_slow.lib $(RELEASE)/fdc_fast.lib
 
 # Plain constraints for the integrator, one file for each mode and corner,
 # with the port budgets resolved against the routed tree's mean arrival
 HANDOFF_RUNS = func_slow func_fast shift_slow shift_fast
 handoff: views release-views $(FINAL_GDS) $(FINAL_NETLIST)
-	cp $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_DB) flow/pins/fdc.pins $(VIEWS)/
+	cp $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_DB) $(PIN_ORDER) $(VIEWS)/
 	for run in $(HANDOFF_RUNS); do \
 	    mode=$${run%_*}; corner=$${run#*_}; \
 	    FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_INPUT_DB=$(FINAL_DB) FLOW_SPEF=$(VIEWS)/fdc_$$corner.spef \
@@ -244,7 +258,7 @@ define handoff_sdc_check
 endef
 
 .PHONY: handoff-sdc-check handoff-sdc-check-fails
-HANDOFF_SDC_MODE_FILES = flow/constraints/%.sdc flow/constraints/crossings.sdc
+HANDOFF_SDC_MODE_FILES ?= flow/constraints/%.sdc flow/constraints/crossings.sdc
 handoff-sdc-check:
 	$(call handoff_sdc_check,$(FINAL_DB),$(VIEWS),$(HANDOFF_SDC_MODE_FILES),$(FDC_BUILD)/checks/handoff_sdc)
 
@@ -337,8 +351,8 @@ early: $(PLACED_DEF)
 
 # Floorplan and scan targets of the placed design
 floorplan-check: $(PLACED_DEF)
-	FLOW_PHASE=floorplan FLOW_DEF=$(FDC_BUILD)/floorplan/fdc.def $(LAYOUT_CHECK) flow/checks/floorplan_targets.tcl
-	FLOW_PHASE=placed FLOW_DEF=$(PLACED_DEF) $(LAYOUT_CHECK) flow/checks/floorplan_targets.tcl
+	FLOW_PINS=$(PIN_ORDER) FLOW_PHASE=floorplan FLOW_DEF=$(FDC_BUILD)/floorplan/fdc.def $(LAYOUT_CHECK) flow/checks/floorplan_targets.tcl
+	FLOW_PINS=$(PIN_ORDER) FLOW_PHASE=placed FLOW_DEF=$(PLACED_DEF) $(LAYOUT_CHECK) flow/checks/floorplan_targets.tcl
 
 # The same check on broken settings and a swapped pin order must fail
 FLOOR_CASES = tests/cases/floorplan_targets

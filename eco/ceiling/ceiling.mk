@@ -16,15 +16,16 @@ ceiling-rtl: $(CEILING_RTL)
 
 $(CEILING_RTL): $(CEILING_BUILD)/stamps/rtl.sum
 
+# Each make patches in a scratch folder of its own, so that makes side by
+# side don't patch one copy twice.
 $(CEILING_BUILD)/stamps/rtl.sum: $(CEILING_PATCH) $(FROZEN_RTL) FORCE
-	rm -rf $(CEILING_BUILD)/patch && mkdir -p $(CEILING_BUILD)/patch $(CEILING_BUILD)/rtl $(@D)
-	cp -r rtl $(CEILING_BUILD)/patch/
-	patch -p1 -s -d $(CEILING_BUILD)/patch < $(CEILING_PATCH)
-	for file in $(CEILING_BUILD)/patch/rtl/*.sv; do \
-	    cmp -s $$file $(CEILING_BUILD)/rtl/$$(basename $$file) || cp $$file $(CEILING_BUILD)/rtl/; \
-	done
-	@sha256sum $(CEILING_RTL) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ceiling-rtl: patched RTL changed"; fi
+	scratch=$(CEILING_BUILD)/patch.$$$$ && rm -rf $$scratch && mkdir -p $$scratch $(CEILING_BUILD)/rtl $(@D) \
+	    && cp -r rtl $$scratch/ && patch -p1 -s -d $$scratch < $(CEILING_PATCH) \
+	    && for file in $$scratch/rtl/*.sv; do \
+	        cmp -s $$file $(CEILING_BUILD)/rtl/$$(basename $$file) || cp $$file $(CEILING_BUILD)/rtl/; \
+	    done && rm -rf $$scratch
+	@new=$@.new.$$$$; sha256sum $(CEILING_RTL) > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "ceiling-rtl: patched RTL changed"; fi
 
 # The patched RTL synthesized with release 1.0's synthesis script and
 # settings, as the flow's own synthesis stage in a build folder of its own

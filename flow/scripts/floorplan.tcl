@@ -216,6 +216,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# A grade of revision B moves the metrology stream to the south pin gap as
+# revision B's ECO does, so that its pins stand where revision B's stand
+if {[info exists south_pin_script]} {
+    source $south_pin_script
+    place_south_pins
+}
+
 source flow/scripts/scan_swap.tcl
 source flow/scripts/unit_region.tcl
 

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 
 # Options and steps of the router in use, where it has its own
+set placement_options {}
 set design_repair_options {}
 set clock_tree_options {}
 proc balance_clock_tree {} {}

@@ -2,7 +2,7 @@
 
 source flow/scripts/load.tcl
 
-global_placement -density $place_density
+global_placement -density $place_density {*}$placement_options
 
 source flow/scripts/scan_stitch.tcl
 
@@ -12,6 +12,8 @@ repair_tie_fanout sg13g2_tielo/L_LO
 buffer_ports
 
 global_placement -incremental -timing_driven -density $place_density
+
+if {[info exists spare_cells]} { source flow/scripts/spares.tcl }
 
 source flow/scripts/check_supply.tcl
 write_db $::env(FLOW_OUTPUT_DB)
