@@ -32,16 +32,35 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# Utilization at the floorplan: cells and macros over the core
+# Spare cells, known by their prefix only where the settings have spares
+proc is_spare {inst} {
+    global spare_cells spare_prefix
+    expr {[info exists spare_cells] && [string first $spare_prefix [$inst getName]] == 0}
+}
+set spare_flops 0
+set spare_gates 0
+set used 0.0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    set area [box_area [$inst getBBox]]
+    set used [expr {$used + $area}]
+    if {![is_spare $inst]} continue
+    set spare_area [expr {$spare_area + $area}]
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr spare_flops } else { incr spare_gates }
+}
+set spares_named [expr {[info exists spare_cells] ? " under $spare_prefix" : ""}]
+set spares_line [format "%d flops and %d gates%s, utilization %.2f%% with them and %.2f%% without" \
+    $spare_flops $spare_gates $spares_named [expr {100 * $used / [box_area $core]}] \
+    [expr {100 * ($used - $spare_area) / [box_area $core]}]]
+
+# Utilization at the floorplan: cells and macros over the core, spares left out
 if {$::env(FLOW_PHASE) eq "floorplan"} {
-    set used 0.0
-    foreach inst [$block getInsts] {
-        set used [expr {$used + [box_area [$inst getBBox]]}]
-    }
-    set floorplan_utilization [expr {$used / [box_area $core]}]
+    set floorplan_utilization [expr {($used - $spare_area) / [box_area $core]}]
     verdict utilization [expr {abs($floorplan_utilization - $utilization) <= $utilization_tolerance}] \
-        [format "%.2f%% at the floorplan, target %.1f%% within %.1f points" \
-            [expr {100 * $floorplan_utilization}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+        [format "%.2f%% at the floorplan%s, target %.1f%% within %.1f points" \
+            [expr {100 * $floorplan_utilization}] [expr {$spare_flops + $spare_gates ? " without spares" : ""}] \
+            [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+    puts [format "%-5s %-22s %s" INFO spares $spares_line]
     set aspect [expr {double([$core xMax] - [$core xMin]) / ([$core yMax] - [$core yMin])}]
     verdict aspect [expr {abs($aspect - $aspect_ratio) < 0.02}] [format "core %.3f:1, long edges north and south" $aspect]
     set core_size [list [microns [expr {[$core xMax] - [$core xMin]}]] [microns [expr {[$core yMax] - [$core yMin]}]]]
@@ -258,11 +277,14 @@ proc reaches_port {net port} {
     return 0
 }
 
+# Spare flops are counted apart, because an unused spare is on no chain
 set flops 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr flops }
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![is_spare $inst]} { incr flops }
 }
 set chained 0
+set spares_chained 0
+set on_chains {}
 set counts {}
 for {set index 0} {$index < 8} {incr index} {
     set expected [expr {$index < $pixel_chains ? "pix_clk" : "met_clk"}]
@@ -280,15 +302,22 @@ for {set index 0} {$index < 8} {incr index} {
         set clock [clock_port [[$inst findITerm CLK] getNet]]
         if {$clock ni $clocks} { lappend clocks $clock }
         incr length
+        if {[is_spare $inst]} { incr spares_chained } else { incr chained; dict set on_chains [$inst getName] 1 }
         set net [[$inst findITerm Q] getNet]
-        if {$length > $flops} break
+        if {$length > $flops + $spare_flops} break
     }
-    incr chained $length
     lappend counts $length
     verdict chain_$index [expr {$ends && $clocks eq [list $expected] && $length > 0}] \
         "$length flops on [join $clocks {, }], [expr {$ends ? "ends at" : "does not reach"}] scan_out\[$index\]"
 }
-verdict chained_flops [expr {$chained == $flops}] "$chained of $flops scan flops in the chains"
+set loose {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [is_spare $inst] || [dict exists $on_chains [$inst getName]]} continue
+    lappend loose [$inst getName]
+}
+verdict chained_flops [expr {$chained == $flops && ![llength $loose]}] \
+    "$chained of $flops scan flops in the chains[expr {[llength $loose] ? ", [llength $loose] on none, such as [lindex [lsort $loose] 0]" : ""}]"
+puts [format "%-5s %-22s %s" INFO spares "$spares_line, $spares_chained of the flops on a chain"]
 set pixel_counts [lrange $counts 0 [expr {$pixel_chains - 1}]]
 set spread [expr {[tcl::mathfunc::max {*}$pixel_counts] - [tcl::mathfunc::min {*}$pixel_counts]}]
 verdict chain_balance [expr {$spread <= 2}] "pixel chains differ by $spread flops at most"

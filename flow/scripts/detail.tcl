@@ -31,12 +31,20 @@ puts $report $setup_check
 set unconstrained {}
 foreach line [split $setup_check \n] {
     if {![regexp {^\s+(\S+/\S+)$} $line -> pin]} continue
+    if {[info exists spare_cells] && [string first $spare_prefix $pin] == 0} continue
     with_output_to_variable paths { report_checks -to [get_pins $pin] -format end }
     if {[string match "*No paths found*" $paths]} { lappend unconstrained $pin }
 }
 puts $report "unconstrained: [llength $unconstrained] $unconstrained"
 close $report
-if {[llength $unconstrained] || [regexp {(?i)loop|unclocked|no clock} $setup_check]} {
+
+# Unused spare flops have their clocks tied low. Their block of unclocked
+# pins is dropped, and any other pin left in it counts as unconstrained above.
+set judged $setup_check
+if {[info exists spare_cells]} {
+    regsub "Warning: There are \\d+ unclocked register/latch pins.\n(\\s+${spare_prefix}\\S+\n)+" $setup_check {} judged
+}
+if {[llength $unconstrained] || [regexp {(?i)loop|unclocked|no clock} $judged]} {
     puts $setup_check
     error "constraints: [llength $unconstrained] unconstrained endpoints, or unclocked registers or loops"
 }

@@ -203,10 +203,34 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lappend chains [list $members $parity [lindex $clocks 0]]
 }
 
-# Every scan flop on a chain, and no further chain beyond the count
+# Every scan flop on a chain but the spares, and no further chain beyond the
+# count. Spare cells are known by the prefix in the layout settings, read as
+# the flow reads them (with a grade's own file), and only where these have
+# spares.
+set settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
+set reader [interp create]
+if {[catch {$reader eval [list source $settings]} message]} { fail "settings $settings can't be read: $message" }
+set spare_prefix ""
+if {[$reader eval {info exists spare_cells}]} { set spare_prefix [$reader eval {set spare_prefix}] }
+interp delete $reader
+proc is_spare {name} {
+    global spare_prefix
+    expr {$spare_prefix ne "" && [string first $spare_prefix $name] == 0}
+}
+
 set loose {}
+set spare_flops 0
+set spare_gates 0
+set spares_chained 0
 dict for {name cell} $cells {
-    if {[role [lindex $cell 0]] eq "flop" && ![dict exists $chained $name]} { lappend loose $name }
+    set flop [expr {[role [lindex $cell 0]] eq "flop"}]
+    if {[is_spare $name]} {
+        if {!$flop} { incr spare_gates; continue }
+        incr spare_flops
+        if {[dict exists $chained $name]} { incr spares_chained }
+        continue
+    }
+    if {$flop && ![dict exists $chained $name]} { lappend loose $name }
 }
 if {[llength $loose]} {
     fail "[llength $loose] scan flops are on no chain, the first [lindex [lsort $loose] 0]"
@@ -299,3 +323,4 @@ foreach hold $holds {
     lassign $hold chain position parity name
     puts "scan: $name is flop $position of chain $chain"
 }
+puts "scan: $spare_flops spare flops and $spare_gates spare gates[expr {$spare_prefix ne "" ? " under $spare_prefix" : ""}], $spares_chained of the flops on a chain"
