@@ -103,6 +103,40 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     puts "clock: $mode $corner $clock, earliest sink $first, latest $last"
 }
 
+# Register spread of pix_clk, where a grade gives the tree builder's share of
+# the skew budget: every register but those that the clock step holds back
+# behind their SRAM's read, which it names *_capture_pad_*
+proc held_back {pin} {
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] != 1} { return 0 }
+        set cell [get_cells -of_objects $drivers]
+        if {[string match *_capture_pad_* [get_full_name $cell]]} { return 1 }
+        set pin [get_pins -of_objects $cell -filter "direction == input && (lib_pin_name == A || lib_pin_name == CLK)"]
+        if {[llength $pin] != 1} { return 0 }
+    }
+    return 0
+}
+
+if {[info exists clock_register_spread_max]} {
+    set arrivals {}
+    set held 0
+    dict for {pin sink} $sinks {
+        lassign $sink sink_clock middle late cell
+        if {$sink_clock ne "pix_clk" || [string match RM_* [get_property [get_cells $cell] ref_name]]} continue
+        if {[held_back [get_pins $pin]]} { incr held; continue }
+        lappend arrivals $middle
+    }
+    if {![llength $arrivals]} {
+        puts "spread: $mode $corner pix_clk has no registers [verdict 1]"
+    } else {
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        puts [format "spread: %s %s pix_clk, %d registers from %.3f to %.3f ns, spread %.3f ns (limit %.2f) %s, %d capture registers held back apart" \
+            $mode $corner [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            $spread $clock_register_spread_max [verdict [expr {$spread > $clock_register_spread_max}]] $held]
+    }
+}
+
 # Each macro clock pin against the registers that launch into the macro
 foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_*"] {
     set clock_pins {}

@@ -128,3 +128,97 @@ foreach entry $macro_buffers {
         [$macro_pin getName] [clock_arrival $pin] $earliest $latest_register [expr {$earliest - [clock_arrival $pin]}] \
         [expr {$earliest_fast - [clock_arrival $pin $fast_scene]}] $pads]
 }
+
+# Capture gates behind each SRAM's read, where a grade asks for a lead on
+# them. At 6.25 ns the line buffers' read needs the whole period, and their
+# slot registers sit behind gates whose trees have a level fewer than the
+# rest, so that some arrived before their SRAM. Each gate of an SRAM's
+# capture registers gets pads in front of its clock pin until its earliest
+# register trails the SRAM by macro_capture_lead at the slow corner, the
+# register's early arrival against the SRAM's late one, as the read path
+# sees them under the derates.
+proc clock_edge {pin edge} {
+    with_output_to_variable text { report_arrival -scene $::main_scene -digits 4 $pin }
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {$edge eq "early" ? $early : $late}]
+    }
+    error "cts: no clock arrival at [get_full_name $pin]"
+}
+
+proc read_captures {inst} {
+    set captures {}
+    set nets [lmap iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        $iterm getNet
+    }]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set cell [$load getInst]
+                set master [$cell getMaster]
+                if {[$master isBlock]} continue
+                if {[$master isSequential]} {
+                    if {[[$load getMTerm] getName] eq "D"} { dict set captures [$cell getName] $cell }
+                    continue
+                }
+                # Repair's buffers and inverters between the read pin and its flops
+                set outputs [lmap iterm [$cell getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+                if {[llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+                    lappend next [[lindex $outputs 0] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return [dict values $captures]
+}
+
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set cell [$driver getInst]
+        if {[$cell findITerm GCLK] ne "NULL"} { return $cell }
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+if {[info exists macro_capture_lead]} {
+    foreach entry $macro_buffers {
+        lassign $entry buffer macro_pin iterm
+        set pin [get_pins [$macro_pin getName]/[[$iterm getMTerm] getName]]
+        set gates {}
+        set ungated 0
+        foreach capture [read_captures $macro_pin] {
+            set gate [clock_gate_of $capture]
+            if {$gate eq ""} { incr ungated; continue }
+            dict lappend gates [$gate getName] [get_pins [$capture getName]/CLK]
+        }
+        dict for {gate pins} $gates {
+            # Pad names from the gate's path, with its brackets and dots as underscores
+            set tag [string trim [regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} $gate] _] _]
+            set pads 0
+            while 1 {
+                set earliest [tcl::mathfunc::min {*}[lmap clock_pin $pins { clock_edge $clock_pin early }]]
+                set lead [expr {$earliest - [clock_edge $pin late]}]
+                if {$lead >= $macro_capture_lead || $pads >= $clock_pad_limit} break
+                set pad [insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins $gate/CLK] \
+                    -buffer_name ${tag}_capture_pad_$pads -net_name ${tag}_capture_pad_${pads}_net]
+                set_dont_touch $pad
+                incr pads
+                estimate_parasitics -placement
+            }
+            puts [format "cts: %s captures %d registers of %s, lead %.3f ns, %d pads" \
+                $gate [llength $pins] [$macro_pin getName] $lead $pads]
+        }
+        if {$ungated} {
+            puts "cts: [$macro_pin getName] has $ungated capture registers on no clock gate, left as built"
+        }
+    }
+}

@@ -74,6 +74,49 @@ set centre_y [expr {($spine_bottom + $spine_top) / 2}]
 set band_north_y [expr {($spine_top + $north_bottom) / 2}]
 set band_south_y [expr {($south_top + $spine_bottom) / 2}]
 
+# A copy of each pix_clk gate for the band with the fewer of its registers,
+# where a grade asks for it. A gate whose registers lie on both sides of the
+# spine got a tree across the spine, and on a second placement that branch
+# came out 0.3 ns later than the rest of the band.
+set gates_copied 0
+if {[info exists clock_gate_band_copies] && $clock_gate_band_copies} {
+    set pix_clk_net [[$block findBTerm pix_clk] getNet]
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm GCLK]
+        set input [$inst findITerm CLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || $input eq "NULL"} continue
+        if {[$input getNet] ne $pix_clk_net} continue
+        set gated_net [$output getNet]
+        set bands {band_north {} band_south {}}
+        foreach iterm [$gated_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [box_of [$iterm getInst]] x0 y0
+            dict lappend bands [expr {$y0 > $centre_y ? "band_north" : "band_south"}] $iterm
+        }
+        set north [dict get $bands band_north]
+        set south [dict get $bands band_south]
+        if {![llength $north] || ![llength $south]} continue
+        set moving [expr {[llength $north] < [llength $south] ? $north : $south}]
+        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_band_copy]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+        set copy_net [odb::dbNet_create $block [$gated_net getName]_band_copy]
+        $copy_net setSigType [$gated_net getSigType]
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $moving {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lassign [$inst getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr gates_copied
+    }
+    puts "clock trunk: $gates_copied clock gates copied for the band across the spine"
+}
+
 # Clock gates beside the registers that they clock. The placer puts a gate
 # near the logic of its enable, which for a line buffer's read slots lies
 # across the spine from the registers, and the tree behind the gate then
