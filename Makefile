@@ -7,17 +7,18 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include eco/eco.mk
 include eco/ceiling/ceiling.mk
+include grade_160/grade.mk
 include tests/tests.mk
 include eco/ceiling/bench.mk
 
 .PHONY: ci bench function function-ceiling signoff signoff-early-check
 
-# Both releases, each of both revisions: the flow, the ECOs, sign-off and the
-# project's own scripts
+# Both releases, each of both revisions, and the 160 MHz grade: the flow, the
+# ECOs, sign-off and the project's own scripts
 signoff:
-	$(MAKE) --no-print-directory signoff-run signoff-eco-run signoff-ceiling-run-a signoff-ceiling-run-b
-	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts ceiling-scripts-a ceiling-scripts-b
-	for name in fdc fdc_eco fdc_1_1 fdc_eco_1_1; do \
+	$(MAKE) --no-print-directory signoff-run signoff-eco-run signoff-ceiling-run-a signoff-ceiling-run-b grade-signoff-run
+	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts ceiling-scripts-a ceiling-scripts-b grade-scripts
+	for name in fdc fdc_eco fdc_1_1 fdc_eco_1_1 fdc_160; do \
 	    echo "$$name: sign-off exit $$(cat build/signoff/$$name.status)"; test "$$(cat build/signoff/$$name.status)" = 0 || status=1; \
 	done; exit $${status:-0}
 

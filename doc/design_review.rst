@@ -208,3 +208,41 @@ boundaries, at resets and on packet errors. Runs named ``ceiling/CASE`` are
      - minor
      - The interface gives type 0x06 to CEILING in release 1.1, and the integration notes say so.
      - ``protocol``
+
+160 MHz grade review
+--------------------
+
+The plan of the 160 MHz grade, its limits and its order of work were read
+against the budgets and the limits, with the kit's SRAM views and the
+constraints and scripts of release 1.1. Runs are those of the grade's run
+record (runs/grade_160.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - The line buffers' read at the slow corner (5.15 to 5.57 ns before derates, about 5.35 ns at 0.19 ns of slew and 10 fF) with the 5% derate, 0.2 ns of uncertainty and a scan flop's setup leaves about 0.14 ns of the 6.25 ns period. A clock lead that recovers it spends the skew budget, and release 1.0's second placement alone spread its registers over 0.30 ns.
+     - serious
+     - Each macro type's lead is derived from its views at the layout's slew and load (specification, 160 MHz grade, Timing plan), and the skew budget is split again: 0.20 ns lead, 0.25 ns register spread, 0.05 ns routing, 0.10 ns reserve. The clock step holds every SRAM 0.2 ns ahead of the registers that capture its read, by the derated arrivals, and copies each clock gate whose registers lie in both bands, so that the spread holds on a second placement.
+     - the grade's clock check on its layout and on a second placement of the same netlist; sign-off's slack at both corners on the grade
+   * - G2
+     - The crossing, reset and scan bounds were 7.0 ns, longer than the 6.25 ns period. The FIFO's read pointer can step on consecutive pixel cycles, so one step's bit could land after the next step's, and no check would see it.
+     - serious
+     - The grade's limits give ``max_delay_ns = 6.0``, and every ``set_max_delay`` of the grade's constraints is 6.0 ns, with that reason beside it.
+     - sign-off of the grade (sdc and exceptions checks of the longest bound)
+   * - G3
+     - Spare flops on no chain fail the project's scan-chain trace and floorplan check, while plain flops as spares could never join a chain after a metal fix.
+     - serious
+     - The spares are scan flops and gates under the prefix ``spare_``. The scan trace and the floorplan check count them apart and print their number, and the specification says how a used spare joins a chain and a leaf of its clock.
+     - the grade's scan shift through all eight chains and its floorplan check, with the spare count
+   * - G4
+     - The floorplan check holds utilization to 54% within 0.5 points, but the ceiling's logic (about 0.14 points) and about 370 spares (0.24 to 0.35 points) leave under 1% of the cell area for what synthesis at 6.25 ns adds.
+     - serious
+     - The grade keeps release 1.0's die and core exactly and holds utilization to its own starting figure, 54.14% from its own netlist, with the spares reported apart (specification, 160 MHz grade).
+     - the grade's floorplan check

@@ -413,3 +413,278 @@ rest of the datapath, and no beat is in flight after it.
 The compare and select add about 0.7 ns at the slow corner between the stage
 8 register and the output register, a path that had more than 2 ns to spare.
 The ECO's timing and counts are in the run record of release 1.1.
+
+160 MHz grade
+-------------
+
+The 160 MHz grade is revision B with ``pix_clk`` at 6.25 ns. It keeps the
+function, the cycle timing, the outline, the macro places, the pins and their
+order, and the port budgets as absolute figures (3.6 ns in, 3.9 ns out,
+8.0 ns on the metrology stream). Every ``set_max_delay`` is at most 6.0 ns,
+and the clock limits stay at 3.0 ns of insertion and 0.6 ns of skew.
+
+Timing plan
+~~~~~~~~~~~
+
+What bounds the period is the SRAM read. Every other path is logic that
+synthesis and repair can speed up, but the macros' clock to output is fixed.
+The figures below are read from the kit's Liberty at the slow corner
+(1.08 V, 125 C) and interpolated at the slews and loads of the routed layout
+of release 1.1. The SRAM clock pins see 0.036 to 0.044 ns of slew at the slow
+corner and 0.016 to 0.019 ns at the fast one, and the flops' clock pins about
+0.06 ns.
+
+A capture flop placed at the read pins loads each output with about 3 fF
+(the D pin's 2.6 fF and a short wire). The line buffers and height tiles
+feed three slot registers from each output, about 11 fF. On release 1.1 each
+output sees 6 to 11 fF, mostly the input of a buffer placed to drive a long
+wire.
+
+=================================  ======================  ===============  ===============
+Read port, slow corner             Table range             At 3 fF          At 11 fF
+=================================  ======================  ===============  ===============
+kernel bank, 256x64 (``A_DOUT``)   5.04 to 5.46 ns         5.18 ns          5.20 ns
+line buffer, 256x32 (``B_DOUT``)   5.15 to 5.57 ns         5.28 ns          5.31 ns
+height tile, 256x16 (``A_DOUT``)   4.88 to 5.30 ns         5.02 ns          5.04 ns
+=================================  ======================  ===============  ===============
+
+The figures are the slower of rise and fall, before the 5% late derate.
+The output slew is 0.06 to 0.09 ns. The table ranges are wide because they
+run up to 0.6 ns of clock slew and 64 fF of load. At the layout's clock slew
+the read lies about 0.05 ns above the table's fastest rise.
+
+The three macro types share their input checks, apart from the data pins of
+the height tile. At the layout's input slews (0.07 to 0.32 ns at the slow
+corner, 0.03 to 0.10 ns at the fast one) they are:
+
+========================  ==================  ==================  ==================  ==================
+Pins                      Setup, slow         Hold, slow          Setup, fast         Hold, fast
+========================  ==================  ==================  ==================  ==================
+address                   -0.71 to -0.34 ns   0.45 to 0.82 ns     -0.24 to -0.13 ns   0.21 to 0.35 ns
+data, 256x64 and 256x32   -0.89 to -0.55 ns   0.66 to 1.00 ns     -0.29 to -0.19 ns   0.29 to 0.40 ns
+data, 256x16              -0.58 to -0.30 ns   0.40 to 0.69 ns     -0.17 to -0.10 ns   0.19 to 0.28 ns
+write and chip enable     0.34 to 0.69 ns     0.11 to 0.35 ns     0.13 to 0.26 ns     0.09 to 0.19 ns
+========================  ==================  ==================  ==================  ==================
+
+Address and data are therefore hold-bound and the enables are setup-bound.
+Setup into the macros has 0.56 ns or more to spare at 6.25 ns on release
+1.1, where the worst path is a line-buffer data bit behind two hold buffers.
+The hold slack into the macros does not depend on the period, and it is
+0.191 ns at the slow corner and 0.041 ns at the fast one.
+
+The capture flop is ``sg13g2_sdfrbpq_1``. With a short wire from the read
+pin its D slew is about 0.07 ns and its setup is 0.33 to 0.35 ns at the slow
+corner. With 0.6 ns at D it is 0.50 ns. Release 1.1 has such captures. Its
+worst kernel-bank bit, ``A_DOUT[58]`` of the bank of lane 2, drives an
+``sg13g2_buf_2`` that has 0.19 pF to drive (0.52 ns and 0.08 ns of wire,
+derated), and the flop then needs 0.50 ns of setup. Against a flop at the pin
+this bit loses 0.74 ns, the worst line-buffer bit 0.38 ns and the worst
+height-tile bit 0.58 ns.
+
+The read must therefore lose no wire on its way to the capture flops, and
+its SRAM's clock must lead them by what the rest needs. At the slow corner
+with the 5% late derate, the read takes the derated clock to output, 0.01 ns
+of wire, 0.35 ns of setup, 0.2 ns of uncertainty and about 0.11 ns of clock
+derate. That last figure is 5% of the SRAM's and the flop's clock arrivals
+(1.30 to 1.52 ns and 1.57 to 1.79 ns), less the 0.05 ns that the shared
+trunk gives back. The lead each type needs on its capture flops is the sum
+less 6.25 ns:
+
+===========  ===================  ==============================  ===================================
+Macro        Derated read         Lead needed, flops at the pins  Lead needed, release 1.1's worst bit
+===========  ===================  ==============================  ===================================
+kernel bank  5.44 ns (3 fF)       none (0.14 ns to spare)         0.60 ns
+line buffer  5.57 ns (11 fF)      none (0.01 ns to spare)         0.37 ns
+height tile  5.30 ns (11 fF)      none (0.28 ns to spare)         0.30 ns
+===========  ===================  ==============================  ===================================
+
+The line buffer sets the period. Its read needs 6.24 ns without a lead, so
+at 6.25 ns its margin is the lead itself. On release 1.1 the capture flops
+arrive 0.12 to 0.41 ns after their SRAM at the slow corner, and the
+launching registers 0.06 to 0.24 ns after it.
+
+The grade closes the reads in three ways. The slot registers of each line
+buffer and height tile stand in a band 30 um deep in front of the SRAM's
+read pins (Floorplan below), so the read has no long wire. The kernel words
+stay beside their lanes, because behind a kernel bank the wire would land
+in the multiply, which has only 0.10 ns at 6.25 ns, while the kernel read
+itself has 0.14 ns to spare with a short wire. And the clock step holds each
+SRAM at least 0.1 ns ahead of every register that captures its read, by the
+register's early arrival against the SRAM's late one, so that the derates
+are counted. The first layout at 6.25 ns, without these, had its line buffers
+only 0.058 ns ahead of their capture registers, and their reads met by
+0.024 ns on the flow's extraction. The run record of the grade gives
+each step's effect.
+
+Skew budget
+~~~~~~~~~~~
+
+The 0.6 ns limit is split as follows, each share measured on the final
+layout at the slow corner:
+
+=========================  =======  ===========================================================
+Share                      Budget   Reason at 6.25 ns
+=========================  =======  ===========================================================
+SRAM lead                  0.20 ns  the SRAMs ahead of the earliest register, for the hold of
+                                    their inputs and for their reads
+Register spread            0.25 ns  the tree builder's share, as in release 1.0
+Routing and extraction     0.05 ns  the final layout against the tree step
+Reserve                    0.10 ns  the spread between placements
+Total                      0.60 ns
+=========================  =======  ===========================================================
+
+The clock check of the grade holds the registers' spread to 0.30 ns (the
+builder's share and routing's), leaving out the few capture registers that
+the clock step holds back behind their SRAM, and the whole skew, SRAM pins
+and held-back registers included, to the 0.6 ns limit. The reserve is
+kept. On the grade's layout the spread is 0.229 ns and the whole skew
+0.510 ns at the slow corner, and on a second placement of the same netlist
+0.290 ns and 0.531 ns.
+
+Clock tree
+~~~~~~~~~~
+
+The grade's tree is release 1.0's structure (trunk, band taps, the tree
+builder below them, SRAM branches from the centre) with three changes, each
+set in the grade's own settings:
+
+- A clock gate whose registers lie in both bands gets a copy for the band
+  with fewer of them. On release 1.0's second placement the 60 registers
+  behind the kernel write gate (44 north, 16 south) got a tree across the
+  spine, which came out 0.3 ns later than the rest, and that was the whole
+  miss of the second placement. With the copies, the builder's spread on
+  that placement of release 1.0's netlist fell from 0.297 to 0.147 ns at
+  the tree step.
+- The registers that capture an SRAM's read are held back, one pad buffer
+  at a time in front of their gate's clock pin, until the SRAM leads them by
+  0.1 ns after the derates.
+- The SRAM branches have a repeater every 300 um in place of every 150 um.
+  The line buffers west of the metrology column had five repeaters on
+  their branch and were clocked 0.13 ns after those east of it.
+
+Insertion delay is 1.667 ns at the slow corner and 0.684 ns at the fast
+one, within the 3.0 ns limit.
+
+Floorplan
+~~~~~~~~~
+
+The die, the core, the macro places and the pins are release 1.0's and
+revision B's. The floorplan places the pins of revision A and then moves
+the metrology stream to the south pin gap with revision B's own pin step,
+so that every pin stands where revision B has it.
+
+In front of each line buffer's and height tile's read pins, past the macro's
+10 um halo, an inclusive region 30 um deep and as wide as the read pins plus
+20 um on each side holds that SRAM's slot registers (96 for a line buffer,
+48 for a height tile). Other cells may share it.
+
+The grade's starting utilization is its own netlist's at release 1.0's
+core. Synthesis of release 1.1's RTL at 6.25 ns gives 518,171 um2 of cells
+with every flop counted as its scan twin, against 513,281 um2 for release
+1.0 at 7.142 ns, so with the 870,297 um2 of macros the core of 2025.12 x
+1266.30 um starts at 54.14% (release 1.0: 53.95%). The floorplan check holds
+the grade to 54.14% within 0.5 points, with the spares counted apart
+(they add 0.17 points at placement).
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries 368 spare cells for metal-only fixes, about 1% of its
+37,000 placed cells, all named under ``spare_``. They stand in 23 clusters,
+3 in each lane's region, 7 in the control region (stripe control, cfg,
+classifier and kernel store) and 4 in the output region, each at the
+centroid of a share of its region's registers. A cluster holds:
+
+=====================  =====  =============================================
+Cell                   Count  Use
+=====================  =====  =============================================
+``sg13g2_sdfrbpq_1``   1      a missed register, with scan
+``sg13g2_nand2_1``     2      a lost or wrong term
+``sg13g2_nor2_1``      2      a lost or wrong term
+``sg13g2_inv_1``       2      a polarity
+``sg13g2_buf_2``       1      drive
+``sg13g2_a21oi_1``     1      an and-or term
+``sg13g2_o21ai_1``     1      an or-and term
+``sg13g2_mux2_1``      1      a select
+tie cells              5      inputs held
+=====================  =====  =============================================
+
+Every input is tied, through tie cells of the cluster (a flop has its own
+tie-low for ``CLK``, ``D``, ``SCD`` and ``SCE`` and a tie-high for
+``RESET_B``), and the outputs are open. The gates are dont_touch, the flops
+are not, since the tree builder stops on a dont_touch flop. With its clock
+tied low a spare flop is no sink of any tree and lies on no timing path.
+The floorplan check and the scan-chain trace count the spares apart and
+print their number.
+
+A metal fix that uses a spare flop cuts its clock from the tie cell and
+joins it to a leaf net of ``pix_clk`` in its cluster's band that has fewer
+than 8 sinks, so that the leaf stays within the fanout limit, and the fix is
+then timed with the leaf's new load. It also joins the flop to a chain of
+its clock: the chain is cut between two neighbouring flops of a pixel chain
+near the spare, the first one's ``Q`` goes to the spare's ``SCD``, the
+spare's ``Q`` to the second one's ``SCD``, and ``SCE`` to ``scan_en``. The
+chain then grows by one flop, and the scan shift of the fixed netlist must
+be run again. The spares all lie in pixel-clock regions, so a fix in the
+metrology unit takes its gates from the nearest control cluster.
+
+Path classes at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are the worst setup slack of each class at the slow corner in
+``func``, read off release 1.1's revision B, a layout made for 7.142 ns and
+re-timed at 6.25 ns with every ``set_max_delay`` at 6.0 ns. A logic class
+near zero had been repaired only to 7.142 ns and will be repaired again in
+the grade's own layout. Hold does not depend on the period and stays as in
+release 1.1.
+
+===============================================  ==================  ================
+Class                                            Worst slack         At 7.142 ns
+===============================================  ==================  ================
+kernel bank read to capture                      -0.200 ns           0.692 ns
+line buffer read to capture                      -0.170 ns           0.722 ns
+height tile read to capture                      -0.099 ns           0.793 ns
+into the SRAMs (address, data, enables)          0.561 ns            1.453 ns
+kernel word to multiply                          0.100 ns            0.992 ns
+pre-add sums to multiply                         0.070 ns            0.962 ns
+sum of products                                  -0.008 ns           0.884 ns
+round and clamp                                  1.816 ns            2.708 ns
+classifier to kernel address                     3.721 ns            4.613 ns
+classifier, inside (height and scale products)   0.085 ns            0.977 ns
+line-buffer capture to window                    1.607 ns            2.499 ns
+window to pre-add                                0.058 ns            0.950 ns
+ceiling clamp to output register                 0.826 ns            1.718 ns
+row counter to pending ceiling                   -0.255 ns           0.637 ns
+pixel in (3.6 ns budget)                         0.721 ns            1.613 ns
+pixel out (3.9 ns budget)                        0.276 ns            1.168 ns
+metrology in and out (8.0 ns on 16 ns)           4.041 ns            4.041 ns
+resets and scan ports                            4.190 ns            5.190 ns
+crossings, ``met_clk`` to ``pix_clk``            1.571 ns            2.571 ns
+crossings, ``pix_clk`` to ``met_clk``            4.917 ns            5.917 ns
+===============================================  ==================  ================
+
+The worst path of all is a ceiling path of release 1.1 (``row`` of the
+stripe control to ``pending_ceiling`` of ``cfg``), which runs through an
+``sg13g2_inv_1`` of the ECO with 0.12 pF to drive. It and the lanes'
+multiplies and sums are logic that the grade's synthesis at 6.25 ns
+resizes. The SRAM reads are not, and the floorplan above is what closes
+them.
+
+On the grade's own layout (run ``grade-final`` of the run record, the
+flow's extraction at the slow corner) the classes stand as follows:
+
+===============================================  ==================
+Class                                            Worst slack
+===============================================  ==================
+line buffer read to capture                      0.235 ns
+kernel bank read to capture                      0.309 ns
+height tile read to capture                      0.461 ns
+classifier, scale product                        0.519 ns
+kernel word to multiply                          0.621 ns
+window to pre-add                                0.624 ns
+pre-add sums to multiply                         0.637 ns
+sum of products                                  0.718 ns
+line-buffer slot select to window                0.733 ns
+===============================================  ==================
+
+Every other class of ``pix_clk`` has more than 0.75 ns.
