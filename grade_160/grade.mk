@@ -27,8 +27,9 @@ grade-signoff-run:
 	$(SIGNOFF) run signoff/fdc_160.toml $(SIGNOFF_FLAGS) --out build/signoff/fdc_160; echo $$? > build/signoff/fdc_160.status
 
 # The project's own scripts on the grade's routed netlist and layout
+# The trace reads the spares' prefix from the grade's settings
 grade-scan-shift:
-	$(call scan_shift,$(GRADE_BUILD)/final/fdc.v,$(TESTS_BUILD)/scan/grade_160)
+	export FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS_FILE); $(call scan_shift,$(GRADE_BUILD)/final/fdc.v,$(TESTS_BUILD)/scan/grade_160)
 
 grade-reset:
 	$(call reset_run,$(TESTS_BUILD)/reset/grade_160,$(GRADE_BUILD)/final/fdc.v)
@@ -62,3 +63,16 @@ grade-floorplan-check-fails:
 	! FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) FLOW_PINS=eco/pins/fdc.pins FLOW_PHASE=placed FLOW_DEF=$(GRADE_FLOOR_CASE)/fdc.def \
 	    $(LAYOUT_CHECK) flow/checks/floorplan_targets.tcl > $(GRADE_FLOOR_CASE)/check.log 2>&1
 	grep 'FAIL  chained_flops .* on none' $(GRADE_FLOOR_CASE)/check.log
+
+# Landing checks of the grade: its bench at 6.25 ns, the flow through
+# detailed placement with its floorplan check, and sign-off's early checks
+.PHONY: function-grade grade-ci grade-early
+function-grade: ceiling-rtl
+	$(SIGNOFF) run signoff/fdc_160.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/function-grade
+
+grade-early:
+	$(SIGNOFF) run signoff/fdc_160.toml --early $(GRADE_BUILD)/detail/fdc.def --out build/signoff/early-grade
+
+grade-ci: function-grade
+	$(MAKE) --no-print-directory grade-detail
+	$(MAKE) --no-print-directory grade-floorplan-check grade-floorplan-check-fails grade-early

@@ -17,6 +17,9 @@ set utilization 0.5414
 set capture_region_masters [list $line_master $height_master]
 set capture_region_depth 30.0
 set capture_region_margin 20.0
+# The mouths of the metrology column held two of the three global-route
+# edges over capacity, so they take fewer cells than release 1.0's 40%
+set channel_mouth_density 30
 
 # Placement
 # Spare cells for metal-only fixes. A cluster holds one scan flop for a
@@ -40,6 +43,9 @@ set spare_regions {
     control {u_stripe_ctrl u_cfg u_classifier u_kernel_store} 7
     output {u_pixel_out} 4
 }
+# Setup repair at 6.25 ns took the buffer off met_tvalid, and every port
+# must meet its logic through a buffer
+set port_buffers_held 1
 
 # Clock tree
 # The registers' spread on the final layout: the tree builder's 0.25 ns and
