@@ -24,7 +24,7 @@ signoff:
 
 # Landing checks: lock, design, bench and mutants, then the flow through
 # detailed placement with its own checks
-ci: function function-ceiling flow-ci
+ci: function function-ceiling flow-ci grade-ci
 	$(MAKE) latency-check latency-check-fails LATENCY_RUN=build/signoff/function
 
 function:
