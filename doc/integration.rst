@@ -218,6 +218,43 @@ met_clk    B         fast    0.425          0.029
 The figures are the clock check's on the layouts of the release 1.1 run
 record, which also gives the timing and cell counts against release 1.0.
 
+160 MHz grade
+-------------
+
+The 160 MHz grade takes revision B's place in a top that clocks
+``pix_clk`` at 6.25 ns (640 Mpixel/s). Its function, cycle timing and
+latency are release 1.1's, and its outline, pins, pin order, supplies and
+power grid are revision B's, so it drops into revision B's floorplan with
+no change there. Its pin-order file is revision B's, unchanged. Its views
+are committed under ``handoff/grade_160``, and ``make grade-handoff`` writes
+them with the plain constraints into ``build/fdc_160/views``.
+
+What differs from revision B:
+
+- Clock. The grade has a tree of its own, built for 6.25 ns. The mean
+  arrival of the registers, which the plain constraints count the port
+  budgets from, is 1.50 ns
+  for ``pix_clk`` and 1.13 ns for ``met_clk`` at the slow corner, and
+  0.62 ns and 0.47 ns at the fast one (revision B: 1.65, 0.94, 0.69 and
+  0.38 ns). Insertion is 1.717 and 0.694 ns for ``pix_clk``, skew 0.503 and
+  0.204 ns, and each SRAM leads the registers that launch into it by 0.101
+  to 0.280 ns at the slow corner.
+- Budgets. The port budgets are revision B's absolute figures (3.6 ns in,
+  3.9 ns out, 8.0 ns on the metrology stream), so the block keeps 2.45 ns of
+  the pixel period in and 2.15 ns out after the 0.2 ns uncertainty. The resets and the scan ports are
+  bounded at 6.0 ns, and the crossings too, since the FIFO's read pointer
+  can step on consecutive 6.25 ns cycles.
+- Timing models. ``fdc_slow.lib`` and ``fdc_fast.lib`` of the grade carry
+  its own arcs and clock-to-output times and must replace revision B's; the
+  plain constraints of the grade (``fdc_func_slow.sdc`` and the rest) give
+  ``pix_clk`` at 6.25 ns.
+- Power. The bench's workload takes 87.5 mW at 160 MHz, against 78.4 mW
+  for revision B of release 1.1 at 140 MHz (sign-off's figures).
+- Spare cells. 368 cells under ``spare_`` (23 scan flops, 230 gates and 115
+  tie cells, specification, Spare cells) stand in the lanes', the control
+  and the output regions for metal-only fixes. They have no pins at the
+  block's edge and change nothing at the top.
+
 Routing over the block
 ----------------------
 

@@ -537,9 +537,10 @@ The clock check of the grade holds the registers' spread to 0.30 ns (the
 builder's share and routing's), leaving out the few capture registers that
 the clock step holds back behind their SRAM, and the whole skew, SRAM pins
 and held-back registers included, to the 0.6 ns limit. The reserve is
-kept. On the grade's layout the spread is 0.229 ns and the whole skew
-0.510 ns at the slow corner, and on a second placement of the same netlist
-0.290 ns and 0.531 ns.
+kept. On the grade's layout the spread is 0.236 ns and the whole skew
+0.503 ns at the slow corner, 3 ps into the reserve, and on a second
+placement of the same netlist 0.184 ns and 0.496 ns (run record of the
+grade).
 
 Clock tree
 ~~~~~~~~~~
@@ -562,7 +563,7 @@ set in the grade's own settings:
   The line buffers west of the metrology column had five repeaters on
   their branch and were clocked 0.13 ns after those east of it.
 
-Insertion delay is 1.667 ns at the slow corner and 0.684 ns at the fast
+Insertion delay is 1.717 ns at the slow corner and 0.694 ns at the fast
 one, within the 3.0 ns limit.
 
 Floorplan
@@ -576,7 +577,10 @@ so that every pin stands where revision B has it.
 In front of each line buffer's and height tile's read pins, past the macro's
 10 um halo, an inclusive region 30 um deep and as wide as the read pins plus
 20 um on each side holds that SRAM's slot registers (96 for a line buffer,
-48 for a height tile). Other cells may share it.
+48 for a height tile). Other cells may share it. The mouths of the spine
+channel are held to 30% cell density, against release 1.0's 40%, because
+two of the three global-route edges over capacity of the grade's first
+routes lay there.
 
 The grade's starting utilization is its own netlist's at release 1.0's
 core. Synthesis of release 1.1's RTL at 6.25 ns gives 518,171 um2 of cells
@@ -676,15 +680,15 @@ flow's extraction at the slow corner) the classes stand as follows:
 ===============================================  ==================
 Class                                            Worst slack
 ===============================================  ==================
-line buffer read to capture                      0.235 ns
-kernel bank read to capture                      0.309 ns
-height tile read to capture                      0.461 ns
-classifier, scale product                        0.519 ns
-kernel word to multiply                          0.621 ns
-window to pre-add                                0.624 ns
-pre-add sums to multiply                         0.637 ns
-sum of products                                  0.718 ns
-line-buffer slot select to window                0.733 ns
+line buffer read to capture                      0.304 ns
+kernel bank read to capture                      0.328 ns
+line-buffer slot select to window                0.351 ns
+height tile read to capture                      0.505 ns
+pre-add sums to multiply                         0.546 ns
+kernel word to multiply                          0.588 ns
+classifier, scale product                        0.610 ns
+window to pre-add                                0.621 ns
+sum of products                                  0.745 ns
 ===============================================  ==================
 
 Every other class of ``pix_clk`` has more than 0.75 ns.

@@ -1,62 +1,79 @@
-Release runs of commit 5e540d7
-==============================
+Release runs
+============
 
-Commit 005d54a committed the records of both releases in
-``runs/signoff.csv``, and commit 5e540d7 holds them unchanged:
-release 1.0's rows as the clean checkout of 64ba777 wrote them, and release
-1.1's rows from the ``--record`` runs on the ECO layouts (run record Release
-1.1 by functional ECO). The release runs were made from a fresh clone with
-an empty build folder, by ``make -j4 signoff SIGNOFF_FLAGS="--release -j
-4"``, which builds both revisions of both releases and runs each
-configuration's sign-off with the release bars.
+A release names the commit of its clean-clone run. Each run below was made
+from a fresh clone of that commit with an empty build folder, on the tree
+as it stood, with the records of ``runs/signoff.csv`` committed before it.
 
-Three clones were needed:
+Releases 1.0 and 1.1 at commit 3123958
+--------------------------------------
 
-1. The first, of 005d54a, started the project's own scripts beside the
-   sign-off runs under ``make -j4``, before the runs and the hand-off that
-   they read existed, and they failed at once. ``make signoff`` now calls
-   the runs and then the scripts in two steps (commit c1802ae).
-2. The second, of c1802ae, found no rule for the patched RTL's synthesized
-   netlist, which the ECO stage reads; the working tree had it from an
-   earlier ``make ceiling-synth``. Commit 5e540d7 gave it a file rule.
-3. The third, of 5e540d7, built release 1.0 from scratch and ran its two
-   release runs, but the new rule called itself in the synthesis make of
-   the patched RTL, and release 1.1 was not built. Commit 3fe64cb keeps the
-   rule out of that make; a clean clone of it synthesizes the patched RTL
-   once. A fourth clone of 3fe64cb was not run in this session.
+Commit 3123958 holds the records of both releases unchanged from 005d54a
+(release 1.0's rows from the clean checkout of 64ba777, release 1.1's from
+the ``--record`` runs on the ECO layouts), the locked limits of the 160 MHz
+grade and the flow that built both releases. The clone ran ``make -j4
+signoff SIGNOFF_FLAGS="-j 3"``, which builds revision A, revision B by its
+ECO and both revisions of release 1.1 by their functional ECOs, runs the
+whole sign-off of the four configurations and then every own script. It
+took 70 minutes and ended::
 
-Release 1.0, third clone
-------------------------
+    SIGNOFF PASS fdc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS fdc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF OPEN fdc_1_1 (not signed off): 30 passed; open: equiv; not applicable: lock, levels, faults
+    SIGNOFF OPEN fdc_eco_1_1 (not signed off): 30 passed; open: equiv; not applicable: lock, levels, faults
+    fdc: sign-off exit 0
+    fdc_eco: sign-off exit 0
+    fdc_1_1: sign-off exit 0
+    fdc_eco_1_1: sign-off exit 0
+    make exit 0
 
-``make -j4 signoff`` on the clone of 5e540d7 rebuilt the flow, both
-revisions and release 1.1's ECOs up to the patched synthesis, and gave,
-after 1,212 s::
+Every own script passed in it: the clock check at each mode and corner of
+the four layouts, the plain SDC check (``Verdict: PASS`` four times), scan
+shift through all eight chains and the four-state reset on each routed
+netlist, the latency of 522 cycles on each bench, the floorplan targets of
+revision A, the cell counts of release 1.1 (1.02% and 1.01%) and the
+project's equivalence checker on both edited netlists of release 1.1::
+
+    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...   (revision A)
+    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...   (revision B)
+
+The two configurations of release 1.0 were then run with the release bars
+in the same clone, ``signoff run signoff/fdc.toml --release`` and the same
+for ``signoff/fdc_eco.toml``::
 
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS fdc: 30 passed; not applicable: lock, frozen, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS fdc_eco: 31 passed; not applicable: lock, levels, faults
-    make signoff exit 2
 
-Setup slack is +0.713 ns on revision A and +0.711 ns on revision B, hold
-+0.067 ns on both, as in the records. The lock is not applicable in a clone
-outside the project's folder, which has no locked copy beside it. The make
-failed on release 1.1 alone, so the own scripts of release 1.0 were then
-run in the same clone with ``make -k signoff-scripts
-signoff-eco-scripts``, exit 0: the clock check at every mode and corner,
-the plain SDC check (PASS on both revisions), scan shift through all eight
-chains, the four-state reset (RTL and netlist), the latency of 522 cycles
-and the floorplan targets, on both revisions where they apply. Both releases'
-verdicts then stand as::
+The lock is not applicable in a clone outside the project's folder, which
+has no locked copy beside it; in the project's folder it passes.
 
-    release 1.0, revision A   SIGNOFF PASS with --release, own scripts pass
-    release 1.0, revision B   SIGNOFF PASS with --release, own scripts pass
-    release 1.1, revision A   SIGNOFF OPEN (equiv), not run with --release
-    release 1.1, revision B   SIGNOFF OPEN (equiv), not run with --release
+======================  ====================  ===============  ==============  ============
+Configuration           Verdict               Setup slack      Hold slack      Power
+======================  ====================  ===============  ==============  ============
+``fdc`` (1.0, A)        PASS, and --release   +0.713 ns        +0.067 ns       77.8 mW
+``fdc_eco`` (1.0, B)    PASS, and --release   +0.711 ns        +0.067 ns       78.0 mW
+``fdc_1_1`` (1.1, A)    OPEN (equiv)          +0.651 ns        +0.068 ns       78.2 mW
+``fdc_eco_1_1`` (1.1,   OPEN (equiv)          +0.618 ns        +0.067 ns       78.4 mW
+B)
+======================  ====================  ===============  ==============  ============
 
-Release 1.1
------------
+Release 1.1 is issued at 3123958 with its equivalence item open, as its two
+'tool:' rows in ``signoff/pending`` say: sign-off's equivalence check leaves
+15 register next states of lane 2's first product undecided against the
+resynthesized netlist (tried again with sign-off 1.6d in this session, 625 s,
+the same 15), the project's equivalence checker proves both edited netlists
+equal to the patched RTL (above), and sign-off's RTL comparison passes.
+``--release``, which allows nothing open, was not run on release 1.1.
 
-Not run with the release bars from a clean clone. Its whole runs with
-``--record`` on the ECO layouts gave SIGNOFF OPEN with 30 checks passed and
-equivalence open, and ``--release`` allows nothing open, so release 1.1
-stays not signed off on that item (``signoff/pending``).
+Earlier release clones
+----------------------
+
+Release 1.0 was first released at 64ba777, but its release run of revision
+B read record rows that only the next commit added. The clones of 005d54a
+and c1802ae stopped on make rules (the own scripts started before the runs
+they read, then a missing rule for the patched synthesis), and the clone of
+5e540d7 gave SIGNOFF PASS with ``--release`` for both revisions of release
+1.0 but did not build release 1.1, whose synthesis rule called itself
+(fixed in 3fe64cb). The clone of 3123958 above replaces them.

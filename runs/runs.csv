@@ -35,3 +35,15 @@ ceiling-a,2026-12-25,after 44d4df6,signoff,0.651,0.000,0.068,,0,1459953,release 
 ceiling-b,2026-12-25,after 44d4df6,signoff,0.618,0.000,0.067,,0,1459890,release 1.1 of revision B by functional ECO: 375 of 37174 cells (1.01%); pix_clk skew 0.485/0.173 ns; sign-off passes but equiv and record as for A
 release-clone-a,2026-12-25,5e540d7,signoff,0.713,0.000,0.067,1,0,1455051,make -j4 signoff with --release on a fresh clone: fdc SIGNOFF PASS (30 passed); release 1.1 not built in that clone
 release-clone-b,2026-12-25,5e540d7,signoff,0.711,0.000,0.067,,0,1455073,same clone: fdc_eco SIGNOFF PASS (31 passed)
+release-1.1-clone,2026-12-25,3123958,signoff,0.651,0.000,0.067,,0,1459953,make -j4 signoff on a fresh clone: fdc PASS (30) and fdc_eco PASS (31) also with --release; fdc_1_1 and fdc_eco_1_1 OPEN (equiv) with 30 passed; every own script passes; 70 minutes
+grade-t1,2026-12-25,after 3123958,final,0.024,0.000,0.014,2,0,1437997,160 MHz grade: release 1.1's RTL at 6.25 ns with release 1.0's settings and revision B's pins; sign-off slack +0.032/+0.029; line-buffer reads worst (SRAM 0.058 ns ahead of its capture registers)
+grade-t2,2026-12-25,after 3123958,final,-0.124,-1.526,-0.003,,0,1467648,spares and clock gates copied per band; west line buffers' slot registers arrived before their SRAM
+grade-t3,2026-12-25,after 3123958,final,-0.004,-0.004,0.034,,0,1466932,capture registers padded to a 0.2 ns lead by mean arrivals; 0.033 ns left after the derates
+grade-t4,2026-12-25,after 3123958,final,0.193,0.000,0.022,,0,1478918,lead by derated arrivals; skew 0.604 ns fails (second placement 0.601 ns)
+grade-t5,2026-12-25,after 3123958,final,0.147,0.000,0.025,,0,,SRAM branch repeaters every 300 um; skew 0.565 ns
+grade-t6,2026-12-25,after 3123958,final,0.067,0.000,0.020,,0,,lead 0.15 ns; skew 0.512 ns, second placement 0.595 ns
+grade-t7,2026-12-25,after 3123958,final,0.217,0.000,0.019,,0,,slot registers in front of their SRAM's read pins, lead 0.1 ns; skew 0.512/0.514 ns on both placements, second placement hold -0.018 ns
+grade-t8,2026-12-25,53cb5ba,final,0.235,0.000,0.054,2,0,1474474,hold margin 0.15 ns; sign-off stopped on spare tie nets named as their cells
+grade-t9,2026-12-25,after 53cb5ba,final,0.309,0.000,0.078,1,0,,channel mouths at 30%; sign-off electrical fails on met_tvalid without its port buffer
+grade-t10,2026-12-25,after 53cb5ba,final,0.291,0.000,0.055,1,0,,port buffers dont_touch from placement on; skew 0.560 ns, second placement -0.236 ns
+grade-final,2026-12-25,5f1ad16,final,0.304,0.000,0.063,1,0,1474567,port buffers held in repair only; skew 0.503/0.204 ns, spread 0.236 ns; second placement 0.223/0.030 ns, skew 0.496 ns, spread 0.184 ns

@@ -13,6 +13,20 @@ fdc,setup_slack_ns,0.713473
 fdc,synth_cells,29783
 fdc,timed_endpoints,18048
 fdc,wire_length_um,2.4341e+06
+fdc_160,bench_mpixel_per_s,640
+fdc_160,cell_area_um2,604270
+fdc_160,core_area_um2,2.56441e+06
+fdc_160,die_area_um2,2.63633e+06
+fdc_160,excepted_endpoints,632
+fdc_160,exceptions,15
+fdc_160,hold_slack_ns,0.099428
+fdc_160,max_delays_ns,6
+fdc_160,period_ns,6.25
+fdc_160,power_mw,87.456
+fdc_160,setup_slack_ns,0.330012
+fdc_160,synth_cells,30090
+fdc_160,timed_endpoints,18162
+fdc_160,wire_length_um,2.57934e+06
 fdc_1_1,bench_mpixel_per_s,560.07
 fdc_1_1,cell_area_um2,589656
 fdc_1_1,core_area_um2,2.56441e+06

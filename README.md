@@ -11,7 +11,9 @@ IHP SG13G2, with twelve SRAM macros, closed flat as one level. It ships in two
 revisions: A, the routed base with the metrology stream on the north edge,
 and B, made from A by an ECO that moves the stream to the south edge.
 Release 1.1 adds a per-stripe output ceiling to both revisions by a
-functional ECO on their release 1.0 databases.
+functional ECO on their release 1.0 databases. Release 1.2 adds a 160 MHz
+grade of revision B (640 Mpixel/s), laid out anew from release 1.1's RTL in
+revision B's outline, pins and pin order.
 
 ![Routed layout of fdc, revision A](runs/closure-layout.png)
 
@@ -67,33 +69,66 @@ the project's own scripts on the ECO layouts of commit ddb12d7:
 | Equivalence with the resynthesized netlist | proved | 15 registers undecided (pending) | 15 undecided (pending) |
 | Sign-off | SIGNOFF PASS | every check but equivalence passed | every check but equivalence passed |
 
-Release 1.1 is **not signed off**: sign-off's equivalence check leaves 15
-register next states of lane 2's first product, a multiplier that the patch
-does not touch, undecided between the edited netlists and the resynthesized
-patched netlist, after four attempts (`signoff/pending`, `runs/ceiling.rst`).
-The project's equivalence checker proves the edited netlists of both
-revisions equal to the patched RTL, and sign-off's RTL comparison passes on
+Release 1.1 is **issued with one item open**: sign-off's equivalence check
+leaves 15 register next states of lane 2's first product, a multiplier that
+the patch does not touch, undecided between the edited netlists and the
+resynthesized patched netlist, after four attempts and a fifth try with
+sign-off 1.6d (`signoff/pending`, `runs/ceiling.rst`). Standing in, the
+project's equivalence checker proves the edited netlists of both revisions
+equal to the patched RTL (`Verdict: EQUIVALENT` on both in the clean clone
+of 3123958, `runs/release.rst`), and sign-off's RTL comparison passes on
 both. Every other check of both configurations passes.
+
+## 160 MHz grade
+
+The grade is `signoff/fdc_160.toml`: release 1.1's RTL through the flow's
+own stages with the grade's settings and constraints (`grade_160/`), at
+`pix_clk` 6.25 ns with every bound at 6.0 ns, in revision B's outline with
+its pins and pin order (run record `runs/grade_160.rst`, specification
+section 160 MHz grade). Figures of the whole sign-off run with `--record` on the layout of commit
+85d9210 (`grade-final` in `runs/grade_160.rst`) and the project's own scripts
+on it:
+
+| Target | Specification | Grade |
+|---|---|---|
+| Setup at the slow corner, both modes | slack 0 or more at 6.25 ns | +0.330 ns (func slow; shift slow +2.230 ns) |
+| Hold at both corners, both modes | slack 0 or more | +0.099 ns (fast corner, both modes) |
+| Bounds (crossings, resets, scan) | every set_max_delay at most 6.0 ns | 6.0 ns |
+| Throughput | 640 Mpixel/s | 640.0 Mpixel/s (bench workload at 6.25 ns) |
+| Pixel latency | 522 cycles, as the bench holds it | 522 cycles |
+| pix_clk insertion, slow / fast | 3.0 ns or less | 1.717 / 0.694 ns |
+| pix_clk skew, SRAMs included, slow / fast | 0.6 ns or less | 0.503 / 0.204 ns; second placement 0.496 / 0.216 ns |
+| Register spread, slow | 0.25 ns, 0.30 ns with routing | 0.236 ns; second placement 0.184 ns |
+| Global-route overflow | none | 1 track on 1 gcell edge (pending), detailed route clean |
+| Outline, pins, pin order | revision B's | held (sign-off's frozen check against revision B) |
+| Utilization at the floorplan | the grade's own 54.14% | 54.14%, spares apart |
+| Spare cells | about 1% | 368 (23 scan flops, 230 gates, 115 tie cells) |
+| Static IR drop | 2% per rail | 0.08% |
+| Power (workload) | none | 87.5 mW at 160 MHz (revision B, release 1.1: 78.4 mW at 140 MHz) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed; own scripts pass |
 
 ## Releases
 
-Release 1.0 was first released at commit 64ba777, but its release run of
-revision B read record rows that only the following commit added. It is
-re-issued at commit 005d54a, whose tree holds the records of both releases
-(`runs/signoff.csv`), with the plain hand-off SDC corrected; its databases,
-abstracts and timing models are release 1.0's. The release runs and the
-clean-clone `make signoff` of the re-issue are recorded in
-`runs/release.rst`.
+Each release names the commit of the fresh clone whose `make signoff` built
+it with an empty build folder (`runs/release.rst`):
 
-Release 1.1's records are in the same commit, 005d54a. It is not signed
-off, since its equivalence item is open (above), and `signoff run
---release`, which allows nothing open, can't pass it. The clone of 5e540d7
-did not build it (a make rule called itself, fixed in 3fe64cb), and no
-clean clone of 3fe64cb was run in this session.
+| Release | Commit | Clean-clone verdicts |
+|---|---|---|
+| 1.0, revisions A and B | 3123958 | SIGNOFF PASS for `fdc` (30 passed) and `fdc_eco` (31 passed), with `--release` too; every own script passes |
+| 1.1, revisions A and B | 3123958 | SIGNOFF OPEN for `fdc_1_1` and `fdc_eco_1_1` (30 passed, equivalence open as listed); every own script passes, the equivalence checker's verdict EQUIVALENT on both |
+| 1.2, the 160 MHz grade | RELEASE_12 | RELEASE_12_VERDICT |
+
+Release 1.0 was first released at 64ba777 and re-issued at 005d54a; the
+clone of 3123958 replaces both, with the same records, databases, abstracts
+and timing models. Releases 1.0 and 1.1 stay buildable at the head of main
+by `make signoff-release-1.0` and `make signoff-ceiling`, and release 1.2 by
+`make signoff-grade`; `make signoff` builds all three.
 
 ## Status
 
-Release 1.0 is **signed off** in both revisions. Revision A: `make signoff`
+Release 1.0 is **signed off** in both revisions, release 1.1 is issued with
+its equivalence item open, and the 160 MHz grade's status is in its section
+above. Release 1.0 in detail: Revision A: `make signoff`
 on a clean checkout of commit 64ba777 gave SIGNOFF PASS for `signoff/fdc.toml`
 (29 checks passed, 5 not applicable) and every own script passed on it, and
 `signoff run --release` gave SIGNOFF PASS on the same layout
@@ -133,20 +168,30 @@ Closed:
   handoff-sdc-check` and its siblings); that check found release 1.0's plain
   SDC optimistic by up to 82 ps at the inputs, which the present hand-off
   script corrects with separate late and early port delays.
+- The 160 MHz grade of revision B (`grade_160/`, `signoff/fdc_160.toml`,
+  `runs/grade_160.rst`): the flow's stages with the grade's settings and
+  constraints, spare cells, a clock tree whose register spread holds on a
+  second placement, and its hand-off views under `handoff/grade_160`.
 - The project's own scripts on every layout: clock insertion and skew, scan
   shift through all eight chains, the four-state reset simulation, pixel
   latency, the plain SDC check, on revision A the floorplan targets, and on
   release 1.1 the cell count and the patch check, each seen failing once on
   a bad input.
 
-Open, weak or not run (`signoff/pending` holds the first three):
+Open, weak or not run (`signoff/pending` holds the first four):
 - Release 1.1's equivalence with the resynthesized netlist (above).
-- pix_clk skew on a second placement of the netlist is 0.618 ns at the slow
-  corner, over the 0.5 ns target and the 0.6 ns limit; the base, whose tree
-  the ECOs freeze, has 0.466 ns.
+- pix_clk skew on a second placement of release 1.0's netlist is 0.618 ns at
+  the slow corner, over the 0.5 ns target and the 0.6 ns limit; the base,
+  whose tree the ECOs freeze, has 0.466 ns. The cause (a clock gate whose
+  registers lie on both sides of the spine) is fixed in the grade's clock
+  step, and release 1.0's and 1.1's trees stay frozen.
 - The global route of the base ends 1 track over the adjusted capacity on one
-  gcell edge, and the trial with the south pins 4 tracks; the detailed routes
-  are clean.
+  gcell edge, the trial with the south pins 4 tracks, and the grade 1 track
+  on both of its placements; the detailed routes are clean.
+- Sign-off takes no named entry for the grade's spare cells: its structure
+  and equivalence checks pass with them, and an entry that names them fails
+  as matching no finding. The floorplan check and the scan trace count them
+  instead ('tool:' row `spare-entries`).
 - Three mutants survive that no legal input shows at the ports, and two of
   the ceiling's own (`tb/README.rst`).
 - Density and metal fill were not checked on the block; they belong to the
@@ -161,9 +206,10 @@ Open, weak or not run (`signoff/pending` holds the first three):
 | `tests/` | scan-shift simulation of the netlist, four-state reset simulation, inputs for the project's own checks |
 | `flow/` | constraints by mode, the layout flow (one Tcl script per stage), pin order, the project's own checks |
 | `eco/` | revision B: its pin order, constraints, ECO script and cell count; `eco/ceiling/` release 1.1: the RTL patch, its design file, the functional ECO and its checks |
-| `handoff/` | the committed abstracts and timing models of both revisions, and under `release_1_1/` those of release 1.1 |
+| `grade_160/` | the 160 MHz grade: its settings by stage, constraints at 6.25 ns, design file and make rules |
+| `handoff/` | the committed abstracts and timing models of both revisions, under `release_1_1/` those of release 1.1, and under `grade_160/` the grade's |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, and which tool runs each step |
-| `signoff/` | sign-off configurations of both revisions, the specification's locked limits, open items |
+| `signoff/` | sign-off configurations of both revisions, both releases and the grade, the specification's locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records of the runs that decided something |
 
@@ -180,14 +226,17 @@ The test command, which `.ci/run` calls on every landing, is
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, release
-1.1's bench on the patched RTL, then the
-flow through detailed placement, which fails on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply,
-proves the placed netlist equal to the RTL, runs sign-off's early checks on
-the placed design, and holds it to the floorplan and scan targets.
+1.1's bench on the patched RTL, then the flow through detailed placement,
+which fails on an unconstrained endpoint, a constraint that matches nothing,
+an illegal macro or an unconnected supply, proves the placed netlist equal to
+the RTL, runs sign-off's early checks on the placed design, and holds it to
+the floorplan and scan targets. It then runs the 160 MHz grade's bench at
+6.25 ns, its flow through detailed placement with its floorplan check (and
+that check's failing case) and sign-off's early checks on it.
 
-`make signoff` rebuilds both revisions of both releases from a clean
-checkout, the ECOs included, runs the whole sign-off of each of the four
-configurations and the project's own scripts on each, and fails if any of
-them fails; `make signoff-release-1.0` and `make signoff-ceiling` do one
-release each. Build results go to `build/`.
+`make signoff` rebuilds both revisions of both releases and the 160 MHz
+grade from a clean checkout, the ECOs included, runs the whole sign-off of
+each of the five configurations and the project's own scripts on each, and
+fails if any of them fails; `make signoff-release-1.0`, `make
+signoff-ceiling` and `make signoff-grade` do one release each. Build results
+go to `build/`.
