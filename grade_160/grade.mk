@@ -26,7 +26,8 @@ grade-signoff-run:
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/fdc_160.toml $(SIGNOFF_FLAGS) --out build/signoff/fdc_160; echo $$? > build/signoff/fdc_160.status
 
-# The project's own scripts on the grade's routed netlist and layout
+# The project's own scripts on the grade's routed netlist and layout, and
+# the clock check on a second placement of its netlist
 # The trace reads the spares' prefix from the grade's settings
 grade-scan-shift:
 	export FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS_FILE); $(call scan_shift,$(GRADE_BUILD)/final/fdc.v,$(TESTS_BUILD)/scan/grade_160)
@@ -34,7 +35,7 @@ grade-scan-shift:
 grade-reset:
 	$(call reset_run,$(TESTS_BUILD)/reset/grade_160,$(GRADE_BUILD)/final/fdc.v)
 
-grade-scripts: grade-clock-check grade-handoff-sdc-check grade-floorplan-check grade-scan-shift grade-reset
+grade-scripts: grade-clock-check grade-second-clock-check grade-handoff-sdc-check grade-floorplan-check grade-scan-shift grade-reset
 	tclsh tests/latency/latency_check.tcl "$$(ls build/signoff/fdc_160/bench/run.test=workload*.log 2>/dev/null | head -1)"
 
 signoff-grade:
