@@ -85,9 +85,9 @@ The grade is `signoff/fdc_160.toml`: release 1.1's RTL through the flow's
 own stages with the grade's settings and constraints (`grade_160/`), at
 `pix_clk` 6.25 ns with every bound at 6.0 ns, in revision B's outline with
 its pins and pin order (run record `runs/grade_160.rst`, specification
-section 160 MHz grade). Figures of the whole sign-off run with `--record` on the layout of commit
-85d9210 (`grade-final` in `runs/grade_160.rst`) and the project's own scripts
-on it:
+section 160 MHz grade). Figures of the whole sign-off run with `--record`
+on the layout of commit 85d9210 (`grade-final` in `runs/grade_160.rst`) and
+the project's own scripts on it:
 
 | Target | Specification | Grade |
 |---|---|---|
@@ -116,7 +116,7 @@ it with an empty build folder (`runs/release.rst`):
 |---|---|---|
 | 1.0, revisions A and B | 3123958 | SIGNOFF PASS for `fdc` (30 passed) and `fdc_eco` (31 passed), with `--release` too; every own script passes |
 | 1.1, revisions A and B | 3123958 | SIGNOFF OPEN for `fdc_1_1` and `fdc_eco_1_1` (30 passed, equivalence open as listed); every own script passes, the equivalence checker's verdict EQUIVALENT on both |
-| 1.2, the 160 MHz grade | RELEASE_12 | RELEASE_12_VERDICT |
+| 1.2, the 160 MHz grade | the commit that adds this row | made after it and recorded in `runs/release.rst` |
 
 Release 1.0 was first released at 64ba777 and re-issued at 005d54a; the
 clone of 3123958 replaces both, with the same records, databases, abstracts
