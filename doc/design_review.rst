@@ -229,8 +229,8 @@ record (runs/grade_160.rst).
    * - G1
      - The line buffers' read at the slow corner (5.15 to 5.57 ns before derates, about 5.35 ns at 0.19 ns of slew and 10 fF) with the 5% derate, 0.2 ns of uncertainty and a scan flop's setup leaves about 0.14 ns of the 6.25 ns period. A clock lead that recovers it spends the skew budget, and release 1.0's second placement alone spread its registers over 0.30 ns.
      - serious
-     - Each macro type's lead is derived from its views at the layout's slew and load (specification, 160 MHz grade, Timing plan), and the skew budget is split again: 0.20 ns lead, 0.25 ns register spread, 0.05 ns routing, 0.10 ns reserve. The clock step holds every SRAM 0.2 ns ahead of the registers that capture its read, by the derated arrivals, and copies each clock gate whose registers lie in both bands, so that the spread holds on a second placement.
-     - the grade's clock check on its layout and on a second placement of the same netlist; sign-off's slack at both corners on the grade
+     - Each macro type's lead is derived from its views at the layout's slew and load (specification, 160 MHz grade, Timing plan), and the skew budget is split again: 0.20 ns lead, 0.25 ns register spread, 0.05 ns routing, 0.10 ns reserve. The slot registers of each line buffer and height tile stand in front of their SRAM's read pins, the clock step holds every SRAM 0.1 ns ahead of the registers that capture its read, by the derated arrivals, and it copies each clock gate whose registers lie in both bands, so that the spread holds on a second placement.
+     - the grade's clock check on its layout and on a second placement of the same netlist (``grade-final``: skew 0.503 and 0.496 ns, spread 0.236 and 0.184 ns); sign-off's slack at both corners on both (setup +0.330 and +0.241 ns, hold +0.099 and +0.055 ns)
    * - G2
      - The crossing, reset and scan bounds were 7.0 ns, longer than the 6.25 ns period. The FIFO's read pointer can step on consecutive pixel cycles, so one step's bit could land after the next step's, and no check would see it.
      - serious
