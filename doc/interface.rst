@@ -17,7 +17,7 @@ Ports
 ======================  =====  ==============  ==========  ===================================================
 Port                    Dir    Width           Clock       Meaning
 ======================  =====  ==============  ==========  ===================================================
-``pix_clk``             in     1                           pixel clock, 140 MHz
+``pix_clk``             in     1                           pixel clock, 140 MHz, 160 MHz in the grade
 ``pix_rst_n``           in     1               async       pixel reset, active low
 ``met_clk``             in     1                           metrology clock, 62.5 MHz, asynchronous to pix_clk
 ``met_rst_n``           in     1               async       metrology reset, active low
@@ -188,7 +188,8 @@ behind them and add to their latency in the same way.
 
 Output beats leave at most one per cycle and in order. The stated throughput,
 4 pixels per cycle or 560 Mpixel/s at 140 MHz, is reached with a continuous
-input stream.
+input stream. The 160 MHz grade behaves the same cycle for cycle at every
+port, and gives 640 Mpixel/s.
 
 Metrology stream
 ----------------

@@ -222,6 +222,11 @@ hand-off is revision B's, and the two hand-off folders' files are the same::
 Sign-off's frozen check holds the ports, pin shapes, pin order and outline
 to revision B's released database (4 of 4 items passed).
 
+The new spread item of the clock check is seen to fail on the tight limits'
+case (``make clock-check-fails`` on release 1.0's layout)::
+
+    spread: func slow pix_clk, 3531 registers from 1.514 to 1.759 ns, spread 0.245 ns (limit 0.05) FAIL, 0 capture registers held back apart
+
 Sign-off's structure and equivalence checks pass with the spares and take
 no entry for them: a trial configuration with ``[[allow]] what =
 "constant_output", names = ["spare_*"]`` failed with ``1 [[allow]] names
