@@ -21,8 +21,10 @@ grade-%: ceiling-rtl
 # Sign-off of the grade: GDS and hand-off, then the sign-off run, whose
 # verdict is kept so that the own scripts run after a failed run too
 .PHONY: grade-signoff-run grade-scripts grade-scan-shift grade-reset signoff-grade
+# The grade's own makes share its build folder, so they run one at a time
 grade-signoff-run:
-	$(MAKE) --no-print-directory grade-gds grade-handoff
+	$(MAKE) --no-print-directory -j1 grade-gds
+	$(MAKE) --no-print-directory -j1 grade-handoff
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/fdc_160.toml $(SIGNOFF_FLAGS) --out build/signoff/fdc_160; echo $$? > build/signoff/fdc_160.status
 
@@ -35,12 +37,17 @@ grade-scan-shift:
 grade-reset:
 	$(call reset_run,$(TESTS_BUILD)/reset/grade_160,$(GRADE_BUILD)/final/fdc.v)
 
-grade-scripts: grade-clock-check grade-second-clock-check grade-handoff-sdc-check grade-floorplan-check grade-scan-shift grade-reset
-	tclsh tests/latency/latency_check.tcl "$$(ls build/signoff/fdc_160/bench/run.test=workload*.log 2>/dev/null | head -1)"
+GRADE_SCRIPTS = grade-clock-check grade-second-clock-check grade-handoff-sdc-check grade-floorplan-check grade-scan-shift grade-reset
+grade-scripts:
+	status=0; for script in $(GRADE_SCRIPTS); do \
+	    $(MAKE) --no-print-directory -j1 $$script || { echo "$$script failed"; status=1; }; \
+	done; \
+	tclsh tests/latency/latency_check.tcl "$$(ls build/signoff/fdc_160/bench/run.test=workload*.log 2>/dev/null | head -1)" || status=1; \
+	exit $$status
 
 signoff-grade:
 	$(MAKE) --no-print-directory grade-signoff-run
-	$(MAKE) --no-print-directory -k grade-scripts
+	$(MAKE) --no-print-directory grade-scripts
 	test "$$(cat build/signoff/fdc_160.status)" = 0
 
 # A second placement of the grade's netlist from another placer seed, through
@@ -75,5 +82,6 @@ grade-early:
 	$(SIGNOFF) run signoff/fdc_160.toml --early $(GRADE_BUILD)/detail/fdc.def --out build/signoff/early-grade
 
 grade-ci: function-grade
-	$(MAKE) --no-print-directory grade-detail
-	$(MAKE) --no-print-directory grade-floorplan-check grade-floorplan-check-fails grade-early
+	$(MAKE) --no-print-directory -j1 grade-detail
+	$(MAKE) --no-print-directory -j1 grade-floorplan-check
+	$(MAKE) --no-print-directory -j1 grade-floorplan-check-fails grade-early

@@ -16,13 +16,15 @@ ceiling-rtl: $(CEILING_RTL)
 
 $(CEILING_RTL): $(CEILING_BUILD)/stamps/rtl.sum
 
-# Each make patches in a scratch folder of its own, so that makes side by
-# side don't patch one copy twice.
+# Each make patches in a scratch folder of its own and renames each changed
+# file into place, so that makes side by side neither patch one copy twice
+# nor read a file while another make writes it.
 $(CEILING_BUILD)/stamps/rtl.sum: $(CEILING_PATCH) $(FROZEN_RTL) FORCE
 	scratch=$(CEILING_BUILD)/patch.$$$$ && rm -rf $$scratch && mkdir -p $$scratch $(CEILING_BUILD)/rtl $(@D) \
 	    && cp -r rtl $$scratch/ && patch -p1 -s -d $$scratch < $(CEILING_PATCH) \
 	    && for file in $$scratch/rtl/*.sv; do \
-	        cmp -s $$file $(CEILING_BUILD)/rtl/$$(basename $$file) || cp $$file $(CEILING_BUILD)/rtl/; \
+	        name=$$(basename $$file); cmp -s $$file $(CEILING_BUILD)/rtl/$$name \
+	            || { cp $$file $(CEILING_BUILD)/rtl/.$$name.$$$$ && mv $(CEILING_BUILD)/rtl/.$$name.$$$$ $(CEILING_BUILD)/rtl/$$name; }; \
 	    done && rm -rf $$scratch
 	@new=$@.new.$$$$; sha256sum $(CEILING_RTL) > $$new; \
 	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "ceiling-rtl: patched RTL changed"; fi
