@@ -5,6 +5,63 @@ A release names the commit of its clean-clone run. Each run below was made
 from a fresh clone of that commit with an empty build folder, on the tree
 as it stood, with the records of ``runs/signoff.csv`` committed before it.
 
+Release 1.2 at commit 37b63a7
+-----------------------------
+
+Commit 63899e9 committed the grade's record row in ``runs/signoff.csv``
+(from the ``--record`` run on ``grade-final``), and commit 37b63a7 holds it
+unchanged with the make rules that the clean clone needs. At 37b63a7, in
+the project's folder, ``signoff run signoff/fdc_160.toml --release`` gave::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fdc_160: 32 passed; not applicable: levels, faults
+
+A fresh clone of 37b63a7 with an empty build folder then ran ``make -j4
+signoff SIGNOFF_FLAGS="-j 3"``: every layout of the three releases from
+its RTL, the ECOs, the grade, the whole sign-off of the five
+configurations side by side and then every own script. The grade's and
+revision A's final DEFs in the clone are byte for byte those of the
+project's build. It ended::
+
+    SIGNOFF PASS fdc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS fdc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF OPEN fdc_1_1 (not signed off): 30 passed; open: equiv; not applicable: lock, levels, faults
+    SIGNOFF OPEN fdc_eco_1_1 (not signed off): 30 passed; open: equiv; not applicable: lock, levels, faults
+    fdc: sign-off exit 0
+    fdc_eco: sign-off exit 0
+    fdc_1_1: sign-off exit 0
+    fdc_eco_1_1: sign-off exit 0
+    fdc_160: sign-off exit 0
+    make exit 0
+
+It took 114 minutes. Every own script passed in it: the clock check at each
+mode and corner of the five layouts and on the grade's second placement
+(pix_clk skew 0.503 and 0.496 ns at the slow corner, as in the project's
+build), the plain SDC check (``Verdict: PASS`` five times), scan shift
+through all eight chains (``scan: PASS`` five times), the four-state reset
+(``reset: PASS`` on the RTL and the five routed netlists), the latency of
+522 cycles on the five benches, the floorplan targets of revision A and of
+the grade (54.14% at the floorplan), the cell counts of release 1.1, and
+the equivalence checker on both edited netlists of release 1.1 (``Verdict:
+EQUIVALENT (exit 0)`` twice).
+
+======================  ====================  ===============  ==============  ============
+Configuration           Verdict               Setup slack      Hold slack      Power
+======================  ====================  ===============  ==============  ============
+``fdc`` (1.0, A)        PASS                  +0.713 ns        +0.067 ns       77.8 mW
+``fdc_eco`` (1.0, B)    PASS                  +0.711 ns        +0.067 ns       78.0 mW
+``fdc_1_1`` (1.1, A)    OPEN (equiv)          +0.651 ns        +0.068 ns       78.2 mW
+``fdc_eco_1_1`` (1.1,   OPEN (equiv)          +0.618 ns        +0.067 ns       78.4 mW
+B)
+``fdc_160`` (1.2)       PASS, and --release   +0.330 ns        +0.099 ns       87.5 mW
+======================  ====================  ===============  ==============  ============
+
+A first clone of af54834 stopped early: under ``make -j4`` two of the
+grade's own makes ran together on its build folder and both wiped its
+synthesis folder, so the grade's sign-off never started and make stopped
+the others. Commit 37b63a7 runs the grade's makes one at a time.
+
 Releases 1.0 and 1.1 at commit 3123958
 --------------------------------------
 

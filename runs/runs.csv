@@ -47,3 +47,5 @@ grade-t8,2026-12-25,53cb5ba,final,0.235,0.000,0.054,2,0,1474474,hold margin 0.15
 grade-t9,2026-12-25,after 53cb5ba,final,0.309,0.000,0.078,1,0,,channel mouths at 30%; sign-off electrical fails on met_tvalid without its port buffer
 grade-t10,2026-12-25,after 53cb5ba,final,0.291,0.000,0.055,1,0,,port buffers dont_touch from placement on; skew 0.560 ns, second placement -0.236 ns
 grade-final,2026-12-25,5f1ad16,final,0.304,0.000,0.063,1,0,1474567,port buffers held in repair only; skew 0.503/0.204 ns, spread 0.236 ns; second placement 0.223/0.030 ns, skew 0.496 ns, spread 0.184 ns
+release-fdc_160,2026-12-25,37b63a7,signoff,0.330,0.000,0.099,1,0,,signoff run --release of fdc_160 in the project's folder: SIGNOFF PASS (32 passed)
+release-1.2-clone,2026-12-26,37b63a7,signoff,0.330,0.000,0.099,1,0,,make -j4 signoff on a fresh clone: fdc_160 PASS (31), fdc PASS, fdc_eco PASS, fdc_1_1 and fdc_eco_1_1 OPEN (equiv); every own script passes; make exit 0 in 114 minutes

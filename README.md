@@ -116,11 +116,12 @@ it with an empty build folder (`runs/release.rst`):
 |---|---|---|
 | 1.0, revisions A and B | 3123958 | SIGNOFF PASS for `fdc` (30 passed) and `fdc_eco` (31 passed), with `--release` too; every own script passes |
 | 1.1, revisions A and B | 3123958 | SIGNOFF OPEN for `fdc_1_1` and `fdc_eco_1_1` (30 passed, equivalence open as listed); every own script passes, the equivalence checker's verdict EQUIVALENT on both |
-| 1.2, the 160 MHz grade | the commit that adds this row | made after it and recorded in `runs/release.rst` |
+| 1.2, the 160 MHz grade | 37b63a7 | SIGNOFF PASS for `fdc_160` (31 passed), and with `--release` at 37b63a7 (32 passed); every own script passes; releases 1.0 and 1.1 as above in the same clone |
 
 Release 1.0 was first released at 64ba777 and re-issued at 005d54a; the
 clone of 3123958 replaces both, with the same records, databases, abstracts
-and timing models. Releases 1.0 and 1.1 stay buildable at the head of main
+and timing models. The clone of 37b63a7 (114 minutes, `make exit 0`) built
+all three releases again and gave the same verdicts for 1.0 and 1.1. Releases 1.0 and 1.1 stay buildable at the head of main
 by `make signoff-release-1.0` and `make signoff-ceiling`, and release 1.2 by
 `make signoff-grade`; `make signoff` builds all three.
 
