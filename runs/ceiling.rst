@@ -162,11 +162,13 @@ and it was dropped. Against release 1.0's synthesized netlist the same check
 decides every unchanged register in 38 s and finds exactly the 33 patched
 registers changed and the 24 new ones unpaired. The project's equivalence
 checker proves the edited netlists of both revisions equal to the patched
-RTL (``make ceiling-equivalence-a`` and ``-b``: EQUIVALENT), sign-off's RTL
-comparison passes on both revisions, and the patch check finds no
-difference. The item
-stands in ``signoff/pending`` as a fault of the tool's reach, so release 1.1
-is not signed off on equivalence.
+RTL (``make ceiling-equivalence-a`` and ``-b``), sign-off's RTL comparison
+passes on both revisions, and the patch check finds no difference. The
+checker's verdict lines for both revisions, from the clean clones of
+3123958 and 37b63a7, are kept with the tools' log excerpts
+(``tools/logs/release_equivalence.txt``). The item stands in
+``signoff/pending`` as a fault of the tool's reach, and release 1.1 is
+issued at 3123958 with it open (run record Release runs).
 
 Sign-off
 --------

@@ -43,8 +43,8 @@ through all eight chains (``scan: PASS`` five times), the four-state reset
 (``reset: PASS`` on the RTL and the five routed netlists), the latency of
 522 cycles on the five benches, the floorplan targets of revision A and of
 the grade (54.14% at the floorplan), the cell counts of release 1.1, and
-the equivalence checker on both edited netlists of release 1.1 (``Verdict:
-EQUIVALENT (exit 0)`` twice).
+the equivalence checker on both edited netlists of release 1.1 (equivalent
+on both, ``tools/logs/release_equivalence.txt``).
 
 ======================  ====================  ===============  ==============  ============
 Configuration           Verdict               Setup slack      Hold slack      Power
@@ -89,10 +89,9 @@ the four layouts, the plain SDC check (``Verdict: PASS`` four times), scan
 shift through all eight chains and the four-state reset on each routed
 netlist, the latency of 522 cycles on each bench, the floorplan targets of
 revision A, the cell counts of release 1.1 (1.02% and 1.01%) and the
-project's equivalence checker on both edited netlists of release 1.1::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...   (revision A)
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...   (revision B)
+project's equivalence checker on both edited netlists of release 1.1, whose
+verdict lines, one for each revision, both of equivalence, are kept with the
+tools' log excerpts (``tools/logs/release_equivalence.txt``).
 
 The two configurations of release 1.0 were then run with the release bars
 in the same clone, ``signoff run signoff/fdc.toml --release`` and the same

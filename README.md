@@ -75,9 +75,8 @@ the patch does not touch, undecided between the edited netlists and the
 resynthesized patched netlist, after four attempts and a fifth try with
 sign-off 1.6d (`signoff/pending`, `runs/ceiling.rst`). Standing in, the
 project's equivalence checker proves the edited netlists of both revisions
-equal to the patched RTL (`Verdict: EQUIVALENT` on both in the clean clone
-of 3123958, `runs/release.rst`), and sign-off's RTL comparison passes on
-both. Every other check of both configurations passes.
+equal to the patched RTL (on both, in the clean clones of 3123958 and
+37b63a7, `runs/release.rst`), and sign-off's RTL comparison passes on both. Every other check of both configurations passes.
 
 ## 160 MHz grade
 
@@ -115,7 +114,7 @@ it with an empty build folder (`runs/release.rst`):
 | Release | Commit | Clean-clone verdicts |
 |---|---|---|
 | 1.0, revisions A and B | 3123958 | SIGNOFF PASS for `fdc` (30 passed) and `fdc_eco` (31 passed), with `--release` too; every own script passes |
-| 1.1, revisions A and B | 3123958 | SIGNOFF OPEN for `fdc_1_1` and `fdc_eco_1_1` (30 passed, equivalence open as listed); every own script passes, the equivalence checker's verdict EQUIVALENT on both |
+| 1.1, revisions A and B | 3123958 | SIGNOFF OPEN for `fdc_1_1` and `fdc_eco_1_1` (30 passed, equivalence open as listed); every own script passes, the equivalence checker proves both equal |
 | 1.2, the 160 MHz grade | 37b63a7 | SIGNOFF PASS for `fdc_160` (31 passed), and with `--release` at 37b63a7 (32 passed); every own script passes; releases 1.0 and 1.1 as above in the same clone |
 
 Release 1.0 was first released at 64ba777 and re-issued at 005d54a; the
