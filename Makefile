@@ -8,6 +8,7 @@ include flow/flow.mk
 include eco/eco.mk
 include eco/ceiling/ceiling.mk
 include grade_160/grade.mk
+include eco/blank/blank.mk
 include tests/tests.mk
 include eco/ceiling/bench.mk
 

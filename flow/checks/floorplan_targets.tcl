@@ -37,8 +37,24 @@ proc is_spare {inst} {
     global spare_cells spare_prefix
     expr {[info exists spare_cells] && [string first $spare_prefix [$inst getName]] == 0}
 }
+# A spare is in use once an output drives a load or an input leaves its tie
+proc spare_in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$iterm isOutputSignal] && [llength [$net getITerms]] > 1} { return 1 }
+        if {![$iterm isInputSignal]} continue
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { return 1 }
+        }
+    }
+    return 0
+}
 set spare_flops 0
 set spare_gates 0
+set spare_ties 0
+set used_spare_flops {}
+set used_spare_gates 0
 set used 0.0
 set spare_area 0.0
 foreach inst [$block getInsts] {
@@ -46,19 +62,31 @@ foreach inst [$block getInsts] {
     set used [expr {$used + $area}]
     if {![is_spare $inst]} continue
     set spare_area [expr {$spare_area + $area}]
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr spare_flops } else { incr spare_gates }
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        incr spare_ties
+        continue
+    }
+    set in_use [spare_in_use $inst]
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        incr spare_flops
+        if {$in_use} { lappend used_spare_flops [$inst getName] }
+    } else {
+        incr spare_gates
+        if {$in_use} { incr used_spare_gates }
+    }
 }
 set spares_named [expr {[info exists spare_cells] ? " under $spare_prefix" : ""}]
-set spares_line [format "%d flops and %d gates%s, utilization %.2f%% with them and %.2f%% without" \
-    $spare_flops $spare_gates $spares_named [expr {100 * $used / [box_area $core]}] \
-    [expr {100 * ($used - $spare_area) / [box_area $core]}]]
+set spares_line [format "%d flops, %d gates and %d tie cells%s (in use %d flops and %d gates, unused %d flops and %d gates), utilization %.2f%% with them and %.2f%% without" \
+    $spare_flops $spare_gates $spare_ties $spares_named [llength $used_spare_flops] $used_spare_gates \
+    [expr {$spare_flops - [llength $used_spare_flops]}] [expr {$spare_gates - $used_spare_gates}] \
+    [expr {100 * $used / [box_area $core]}] [expr {100 * ($used - $spare_area) / [box_area $core]}]]
 
 # Utilization at the floorplan: cells and macros over the core, spares left out
 if {$::env(FLOW_PHASE) eq "floorplan"} {
     set floorplan_utilization [expr {($used - $spare_area) / [box_area $core]}]
     verdict utilization [expr {abs($floorplan_utilization - $utilization) <= $utilization_tolerance}] \
         [format "%.2f%% at the floorplan%s, target %.1f%% within %.1f points" \
-            [expr {100 * $floorplan_utilization}] [expr {$spare_flops + $spare_gates ? " without spares" : ""}] \
+            [expr {100 * $floorplan_utilization}] [expr {$spare_flops + $spare_gates + $spare_ties ? " without spares" : ""}] \
             [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
     puts [format "%-5s %-22s %s" INFO spares $spares_line]
     set aspect [expr {double([$core xMax] - [$core xMin]) / ([$core yMax] - [$core yMin])}]
@@ -236,8 +264,8 @@ proc clock_port {net} {
     return ""
 }
 
-# Nets that carry a net's value through buffers and inverter pairs: the
-# layout's repair may insert either
+# Nets that carry a net's value through buffers, delay cells and inverter
+# pairs: the layout's repair may insert any of them
 proc buffered_tree {net} {
     set tree [list [list $net 0]]
     set seen [list $net]
@@ -246,8 +274,8 @@ proc buffered_tree {net} {
         foreach iterm [$branch getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $master -> kind]} continue
-            set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate4sd[1-3])_} $master -> kind]} continue
+            set out [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
             if {$out eq "NULL" || $out in $seen} continue
             lappend seen $out
             lappend tree [list $out [expr {$kind eq "inv" ? !$inverted : $inverted}]]
@@ -277,8 +305,9 @@ proc reaches_port {net port} {
     return 0
 }
 
-# Spare flops are counted apart, because an unused spare is on no chain
-set flops 0
+# Unused spare flops are counted apart, because they are on no chain. A
+# spare flop in use must be on a chain like any other.
+set flops [llength $used_spare_flops]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![is_spare $inst]} { incr flops }
 }
@@ -302,7 +331,8 @@ for {set index 0} {$index < 8} {incr index} {
         set clock [clock_port [[$inst findITerm CLK] getNet]]
         if {$clock ni $clocks} { lappend clocks $clock }
         incr length
-        if {[is_spare $inst]} { incr spares_chained } else { incr chained; dict set on_chains [$inst getName] 1 }
+        if {[is_spare $inst]} { incr spares_chained }
+        if {![is_spare $inst] || [$inst getName] in $used_spare_flops} { incr chained; dict set on_chains [$inst getName] 1 }
         set net [[$inst findITerm Q] getNet]
         if {$length > $flops + $spare_flops} break
     }
@@ -312,7 +342,8 @@ for {set index 0} {$index < 8} {incr index} {
 }
 set loose {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [is_spare $inst] || [dict exists $on_chains [$inst getName]]} continue
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [dict exists $on_chains [$inst getName]]} continue
+    if {[is_spare $inst] && [$inst getName] ni $used_spare_flops} continue
     lappend loose [$inst getName]
 }
 verdict chained_flops [expr {$chained == $flops && ![llength $loose]}] \

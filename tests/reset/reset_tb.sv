@@ -1,4 +1,10 @@
 // Four-state reset of fdc from an unknown start, then a little traffic
+`ifdef ACTIVE_CEILING_NETLIST
+`define ACTIVE_CEILING
+`elsif ACTIVE_CEILING_RTL
+`define ACTIVE_CEILING
+`endif
+
 module reset_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -109,6 +115,29 @@ module reset_tb;
     end
   end
 
+  // The active ceiling, where the design has one, must be known once the
+  // metrology reset has reached the pixel side (three pix_clk edges)
+  int unknown_ceilings = 0;
+`ifdef ACTIVE_CEILING_NETLIST
+  wire [7:0] active_ceiling = {dut.\u_cfg.active_ceiling[7] , dut.\u_cfg.active_ceiling[6] , dut.\u_cfg.active_ceiling[5] ,
+                               dut.\u_cfg.active_ceiling[4] , dut.\u_cfg.active_ceiling[3] , dut.\u_cfg.active_ceiling[2] ,
+                               dut.\u_cfg.active_ceiling[1] , dut.\u_cfg.active_ceiling[0] };
+`elsif ACTIVE_CEILING_RTL
+  wire [7:0] active_ceiling = dut.u_cfg.active_ceiling;
+`endif
+`ifdef ACTIVE_CEILING
+  int met_released_edges = 0;
+  always @(negedge pix_clk) begin
+    if (met_released) begin
+      if (met_released_edges >= 3 && $isunknown(active_ceiling)) begin
+        unknown_ceilings++;
+        report($sformatf("active ceiling %b", active_ceiling));
+      end
+      met_released_edges++;
+    end
+  end
+`endif
+
   // Output beats and markers, so that a run without traffic cannot pass
   int output_beats = 0;
   int output_starts = 0;
@@ -216,7 +245,11 @@ module reset_tb;
     int expected_beats = STRIPES * ROWS * BEATS_PER_ROW;
     $display("reset: %0d output beats, %0d starts, %0d ends, %0d unknown controls, %0d unknown data on valid beats",
              output_beats, output_starts, output_ends, unknown_controls, unknown_data);
+`ifdef ACTIVE_CEILING
+    $display("reset: %0d cycles with an unknown active ceiling bit", unknown_ceilings);
+`endif
     if (unknown_controls != 0 || unknown_data != 0) $fatal(1, "reset: FAIL, unknown outputs after reset");
+    if (unknown_ceilings != 0) $fatal(1, "reset: FAIL, unknown active ceiling after reset");
     if (timed_out) $fatal(1, "reset: FAIL, traffic not finished after %0.0f ns", TIMEOUT_NS);
     if (output_beats != expected_beats || output_starts != STRIPES || output_ends != STRIPES)
       $fatal(1, "reset: FAIL, %0d beats, %0d starts and %0d ends where %0d, %0d and %0d were sent",
