@@ -20,11 +20,13 @@ endef
 # scan_en is held low. Where the reference holds an x (a read past the end of
 # an array, say), the netlist may take any value there.
 EQUIV_DIR = $(realpath $(FDC_BUILD))/equivalence
+EQUIV_RTL = $(FDC_BUILD)/synth/rtl.f
+EQUIV_THREADS ?= 8
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top fdc -G LANES=$(LANES) --remove-port scan_out \
 	    --lib $(SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) \
-	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $$(cat $(FDC_BUILD)/synth/rtl.f) \
+	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $$(cat $(EQUIV_RTL)) \
 	    > $(EQUIV_DIR)/ref.log 2>&1
 	perl -0777 -pe 's/^(module fdc\s*\(.*?\);)/my $$h = $$1; $$h =~ s{\s*\bscan_out\b\s*,?}{}; $$h =~ s{,(\s*\);)$$}{$$1}; $$h/se; s/^(\s*)output (\[\d+:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
 	    $(1) > $(EQUIV_DIR)/in/netlist.v
@@ -45,7 +47,7 @@ define run_equivalence
 	    "reset_cycles: 8" \
 	    "hints: ['in/stages']" \
 	    "budget_wall_s: 1800" \
-	    "threads: 8" \
+	    "threads: $(EQUIV_THREADS)" \
 	    "report_json: report.json" \
 	    "log_file: equivalence.log" > $(EQUIV_DIR)/job.yaml
 	cp -r $(2) $(EQUIV_DIR)/in/stages
