@@ -246,3 +246,37 @@ record (runs/grade_160.rst).
      - serious
      - The grade keeps release 1.0's die and core exactly and holds utilization to its own starting figure, 54.14% from its own netlist, with the spares reported apart (specification, 160 MHz grade).
      - the grade's floorplan check
+
+Release 1.3
+-----------
+
+Release 1.3's change (interface, Output ceiling and Resets) and its metal-only
+edit of the 160 MHz grade were read against the interface, the grade's
+spare cells and release 1.1's sign-off. Runs named ``blank/CASE`` are
+``+test=blank +case=CASE``, and the ``ceiling`` run of release 1.3 runs every
+blank case after the ceiling cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - B1
+     - A stripe runs at ceiling 60 from bank 1, with bank 0 stale or random, when a metrology reset reaches the pixel side. A beat completed a few cycles later reads kernel address {0, 0} of the reset set. Release 1.1's window lets the class and the ceiling be chosen apart, so the interface and the model would both accept that beat at 60.
+     - serious
+     - Every beat completed at or after the edge at which the reset reaches the pixel side leaves as 0, and a beat completed at the six edges before leaves with its own set's ceiling or as 0. The interface states that window exactly, and the model requires 0 wherever a beat may have used a value of the reset set.
+     - ``blank/midstripe``: a reset in mid-stripe at every cycle from 10 before to 8 after six idle input cycles, ceiling 60, pass-through words in bank 0 and random words in bank 1, each beat against the model; ``blank/swap``
+   * - B2
+     - The change alters eight existing registers and needs spare gates but no spare flop. A used spare gate keeps its cell and place and carries no clock, so neither ``base_layers`` nor ``clock_tree`` reports it, and an ``except`` entry that names it matches no change and fails the frozen check on a correct layout.
+     - blocking
+     - ``except`` names only what the kept items report as changed, such as a used spare flop that becomes a clock sink, and never a spare gate.
+     - run record of release 1.3: sign-off's frozen check of the edited grade, with its cells added, removed and moved (moved 0)
+   * - B3
+     - Release 1.1 compared its edited database with a whole resynthesis of the patched RTL, and sign-off left 15 next states of an untouched multiplier undecided. An 8-bit change compared the same way would likely stay open too.
+     - serious
+     - The equivalence reference is the grade's synthesized netlist with only the changed registers' input cones taken from the patched RTL's synthesis, and the project's equivalence checker proves it equal to the patched RTL. Sign-off's rtl check and that checker also compare the edited netlist with the patched RTL.
+     - run record of release 1.3: equivalence of release 1.2's unedited database against the reference, which must differ in exactly the changed next states, then of the edited database, which must pass

@@ -692,3 +692,57 @@ sum of products                                  0.745 ns
 ===============================================  ==================
 
 Every other class of ``pix_clk`` has more than 0.75 ns.
+
+Release 1.3
+-----------
+
+Release 1.1 resets the active ceiling to 255. After a metrology reset, at
+power-up as well, the pixel side then goes on with class 0, kernel address 0
+of bank 0 and ceiling 255 until a complete stripe set becomes active. The
+kernel SRAMs are not reset, so after power-up that word is random, and after
+a reset in operation it is whatever bank 0 held. A stripe started in that
+window is exposed with a dose that nobody planned.
+
+Release 1.3 resets the active ceiling to 0 and leaves the pending ceiling at
+255 (see the interface document, Output ceiling and Resets). Every output
+pixel is then 0 from the reset until a complete set becomes active at a
+stripe start, and that set lifts the blank with its own ceiling. Nothing else
+changes: the pixel latency stays 522 cycles, the packet format is release
+1.1's, and each beat is still clamped to the ceiling of its own stripe's set.
+A pixel reset alone does not touch the active ceiling, so it neither blanks
+nor lifts.
+
+The blank takes no new path. The active ceiling reaches each beat through the
+beat ceiling register of ``pixel_out`` at the beat's completion, as in release
+1.1, and 0 through the clamp gives 0 whatever kernel word the beat read. The
+cases work out as follows (cycles counted as ``pix_clk`` edges after the fall
+of ``met_rst_n``, the reset reaching the pixel side at edge 3):
+
+=====================  ==========================================================================
+Case                   Output
+=====================  ==========================================================================
+power-up               both resets are held together, so the active ceiling is 0 from the first
+                       edge that the pixel side runs. Stripes sent before the first complete set
+                       are 0, random kernel words included
+mid-stripe             the beat ceiling register takes 0 at the first completion at edge 3 or
+                       later. Beats completed from edge 3 on leave as 0. A beat completed at
+                       edges -3 to 2 is still on its way to the clamp when a later completion
+                       loads 0, so it leaves as 0 if one of the six beats behind it is completed
+                       from edge 3 on, and with its own set otherwise. Idle input cycles decide
+                       which
+at a swap              the swap acts at the edge after the start. Where that is edge 3 or later,
+                       the reset has cleared the pending set and the stripe takes the reset set.
+                       Where it is earlier, the new set swaps in and is cleared at edge 3. The
+                       stripe's first completion comes 513 cycles after its start, so either way
+                       every pixel of the stripe is 0
+where the blank lifts  the first start with a complete set copies the pending ceiling (255 unless
+                       a CEILING packet came after the reset). The blanked stripe's last beats are
+                       completed no later than that start and leave as 0, and the new stripe's
+                       beats take the new ceiling, as release 1.1's stripe boundary does
+=====================  ==========================================================================
+
+The blank cases of the testbench (see its notes, section Blank) run each of
+these. The mid-stripe case puts the reset at every cycle from 10 before to 8
+after a gap of six idle input cycles, with ceiling 60 in bank 1 and
+pass-through words in bank 0, so that release 1.1's output would differ from
+release 1.3's there (design review, Release 1.3).

@@ -34,6 +34,16 @@ package fdc_model_pkg;
   // the block before the reset reaches the pixel side, so it keeps its stripe set.
   localparam int EITHER_BEFORE = 12;
 
+`ifdef FDC_BLANK
+  // Release 1.3 blanks the output from the edge at which a metrology reset
+  // reaches the pixel side, the third after the fall of the pin, or the fourth
+  // where the fall comes within the setup window of the first. The six beats
+  // completed before that edge may meet the blank on their way to the clamp.
+  localparam int BLANK_EDGE = 2;
+  localparam int BLANK_BEFORE = 6;
+  localparam real SETUP_WINDOW_NS = 0.5;
+`endif
+
   localparam int HISTORY = 8192;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam longint NOT_YET = -1;
@@ -125,6 +135,15 @@ package fdc_model_pkg;
     set.kernel_bank = 0;
     set.height_bank = 0;
     set.ceiling = FULL_SCALE;
+    return set;
+  endfunction
+
+  // the active set after a metrology reset
+  function automatic stripe_set_t active_reset_set();
+    stripe_set_t set = reset_set();
+`ifdef FDC_BLANK
+    set.ceiling = 0;
+`endif
     return set;
   endfunction
 
@@ -249,11 +268,13 @@ package fdc_model_pkg;
     longint fall;
     longint rise;
     int completions;
+    bit late;
 
     function new(longint fall);
       this.fall = fall;
       rise = NEVER;
       completions = 0;
+      late = 0;
     endfunction
   endclass
 
@@ -277,6 +298,18 @@ package fdc_model_pkg;
     int reset_ceiling_lanes;
     int mixed_lanes;
     int mixed_beats;
+
+`ifdef FDC_BLANK
+    // blank after a metrology reset: beats that had to leave as 0, beats of
+    // the six cycles before that left as 0 though their own set gave more,
+    // and lanes that had to be 0 where the reset set's kernel word at the
+    // stripe's ceiling was not
+    real met_fall_ns;
+    int blank_beats;
+    int window_zero_beats;
+    int window_own_beats;
+    int reset_word_lanes;
+`endif
 
     // pins, kept for the delayed check
     longint cycle;
@@ -349,6 +382,13 @@ package fdc_model_pkg;
       reset_ceiling_lanes = 0;
       mixed_lanes = 0;
       mixed_beats = 0;
+`ifdef FDC_BLANK
+      met_fall_ns = 0.0;
+      blank_beats = 0;
+      window_zero_beats = 0;
+      window_own_beats = 0;
+      reset_word_lanes = 0;
+`endif
       cycle = -1;
       check_from = NEVER;
       for (int index = 0; index < HISTORY; index++) begin
@@ -383,7 +423,7 @@ package fdc_model_pkg;
       for (int line = 0; line < 2; line++) begin
         next_command[line] = 0;
         pending[line] = reset_set();
-        active[line] = reset_set();
+        active[line] = active_reset_set();
         complete[line] = 0;
         bank_before_reset[line] = 1;
         for (int point = 0; point < BEATS; point++) begin
@@ -424,6 +464,12 @@ package fdc_model_pkg;
       return commands.size();
     endfunction
 
+`ifdef FDC_BLANK
+    function void met_pin_fall(real now_ns);
+      met_fall_ns = now_ns;
+    endfunction
+`endif
+
     // pixel clock edge
 
     function void pixel_edge(bit in_valid, bit in_sos, bit in_eos, logic [31:0] in_data,
@@ -442,6 +488,9 @@ package fdc_model_pkg;
       // metrology reset reaching the pixel side
       if (!met_pin && met_pin_before_pixel) begin
         reset_event fresh = new(cycle);
+`ifdef FDC_BLANK
+        fresh.late = (now_ns - met_fall_ns < SETUP_WINDOW_NS);
+`endif
         events.push_back(fresh);
       end
       if (met_pin && !met_pin_before_pixel && events.size() != 0 && events[$].rise == NEVER)
@@ -578,7 +627,7 @@ package fdc_model_pkg;
             first = 1;
             bank_before_reset[line] = active[line].height_bank ? 0 : 1;
             pending[line] = reset_set();
-            active[line] = reset_set();
+            active[line] = active_reset_set();
             complete[line] = 0;
           end
         end
@@ -664,6 +713,15 @@ package fdc_model_pkg;
 
       if (starting != null) begin
         int bank = active[1].height_bank;
+`ifdef FDC_BLANK
+        // A start in the cycles where one timeline has taken a metrology
+        // reset and the other not yet is blank whichever set it takes.
+        if (!same_set(active[0], active[1]) && reset_between_lines(now)) begin
+          starting.set = active_reset_set();
+          starting.resolved = 1;
+          return;
+        end
+`endif
         if (!same_set(active[0], active[1]))
           bench_fail($sformatf("stripe %0d starts too close to a set completion or a metrology reset to predict its set",
                                starting.number));
@@ -676,6 +734,14 @@ package fdc_model_pkg;
         starting.resolved = 1;
       end
     endfunction
+
+`ifdef FDC_BLANK
+    function bit reset_between_lines(longint now);
+      foreach (events[index])
+        if (now >= events[index].fall + 1 && now < events[index].fall + 4) return 1;
+      return 0;
+    endfunction
+`endif
 
     // kernel words that a read of address at completion cycle E may return
     function bit kernel_candidates(int address, longint completion, ref logic [63:0] words[$]);
@@ -714,6 +780,24 @@ package fdc_model_pkg;
       return 1;
     endfunction
 
+`ifdef FDC_BLANK
+    // A reset counts for a stripe's beats where it acts after the stripe's
+    // swap, at the edge after its start. One that acts earlier is in the
+    // stripe's set already.
+    function int beat_source(beat_record beat);
+      int source = FROM_STRIPE_SET;
+      foreach (events[index]) begin
+        reset_event event_seen = events[index];
+        longint blank_from = event_seen.fall + BLANK_EDGE;
+        if (event_seen.fall + event_seen.late < beat.stripe.start) continue;
+        if (beat.complete >= blank_from + event_seen.late)
+          source = FROM_RESET_SET;
+        else if (beat.complete >= blank_from - BLANK_BEFORE && source == FROM_STRIPE_SET)
+          source = FROM_EITHER_SET;
+      end
+      return source;
+    endfunction
+`else
     function int beat_source(beat_record beat);
       int source = FROM_STRIPE_SET;
       foreach (events[index]) begin
@@ -728,6 +812,7 @@ package fdc_model_pkg;
       end
       return source;
     endfunction
+`endif
 
     // output check, CHECK_LAG cycles behind the pins
 
@@ -771,6 +856,9 @@ package fdc_model_pkg;
       if (!stripe.resolved) bench_fail({place, ": stripe set not resolved"});
 
       source = beat_source(beat);
+`ifdef FDC_BLANK
+      if (source == FROM_EITHER_SET) either_beats++;
+`else
       if (source != FROM_RESET_SET) options.push_back(stripe.set);
       if (source != FROM_STRIPE_SET) options.push_back(reset_set());
       if (source == FROM_EITHER_SET) either_beats++;
@@ -779,11 +867,15 @@ package fdc_model_pkg;
       // kernel word the beat read.
       foreach (options[option]) ceilings.push_back(options[option].ceiling);
       if (ceilings.size() == 2 && ceilings[0] == ceilings[1]) void'(ceilings.pop_back());
+`endif
 
       if (stripe.number + 1 < stripes.size() && stripes[stripe.number + 1].start < beat.due
           && stripes[stripe.number + 1].resolved)
         next = stripes[stripe.number + 1];
 
+`ifdef FDC_BLANK
+      matched = blank_lanes(beat, slot, source, next, expected_data, distinct);
+`else
       for (int lane = 0; lane < LANES; lane++) begin
         int x = beat.column * LANES + lane;
         int got = output_data[slot][8*lane +: 8];
@@ -845,6 +937,7 @@ package fdc_model_pkg;
           if (source == FROM_RESET_SET && under_ceiling(matched_full, stripe.set.ceiling) != got) reset_ceiling_lanes++;
         end
       end
+`endif
 
       if (mixed) begin
         mixed_beats++;
@@ -880,6 +973,102 @@ package fdc_model_pkg;
           fail($sformatf("%s: latency %0d, expected %0d", place, latency, 2 * stripe.row_period + 10));
       end
     endfunction
+
+`ifdef FDC_BLANK
+    // Release 1.3: every lane takes the class and kernel word of the beat's
+    // own set. It leaves at the set's ceiling, or as 0 where a metrology reset
+    // may have reached the beat, and must be 0 where the reset surely has.
+    function bit blank_lanes(beat_record beat, int slot, int source, stripe_record next,
+                             output logic [31:0] expected_data, output bit distinct);
+      stripe_record stripe = beat.stripe;
+      stripe_set_t set = stripe.set;
+      bit matched = 1;
+      bit own_above_zero = 0;
+      bit all_zero = 1;
+      string place = $sformatf("stripe %0d beat (%0d, %0d) due in cycle %0d", stripe.number, beat.row, beat.column, beat.due);
+      expected_data = '0;
+      distinct = 0;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        int x = beat.column * LANES + lane;
+        int got = output_data[slot][8*lane +: 8];
+        longint sums[6];
+        int focus;
+        int address;
+        logic [63:0] words[$];
+        bit known = 0;
+        bit lane_ok = 0;
+        bit lane_cut = 0;
+        bit first_value = 1;
+        int matched_full = -1;
+        int own_full = -1;
+        for (int index = 0; index < 6; index++) sums[index] = 0;
+        for (int dy = -2; dy <= 2; dy++)
+          for (int dx = -2; dx <= 2; dx++)
+            sums[sum_index(dy, dx)] += stripe.pixel(beat.row + dy, x + dx);
+        if (got != 0) all_zero = 0;
+
+        // the beat's own set
+        if (pixel_class(stripe, set, beat.row, x, focus)) begin
+          if (set.scale != 0) class_seen[focus + 32] = 1;
+          address = set.kernel_bank * 64 + (focus & 63);
+          known = kernel_candidates(address, beat.complete, words);
+        end else if (source != FROM_RESET_SET && set.ceiling != 0) begin
+          bench_fail({place, ": heights used before they were written"});
+        end
+        if (known) begin
+          foreach (words[index]) begin
+            int full = filter_pixel(sums, words[index]);
+            int value = under_ceiling(full, set.ceiling);
+            if (own_full < 0) own_full = full;
+            if (first_value && source != FROM_RESET_SET) expected_data[8*lane +: 8] = value[7:0];
+            first_value = 0;
+            if (value != 0) own_above_zero = 1;
+            if (value == got && source != FROM_RESET_SET) begin
+              lane_ok = 1;
+              matched_full = full;
+              if (index != 0) newer_word_matches++;
+              if (full > set.ceiling) lane_cut = 1;
+            end
+          end
+        end else if (source != FROM_RESET_SET && set.ceiling != 0) begin
+          if (!kernel_warned[address])
+            bench_fail($sformatf("%s: kernel address %0d read before it was written", place, address));
+          kernel_warned[address] = 1;
+          lane_ok = 1;
+        end
+
+        // a ceiling of 0 or the blank gives 0 whatever the kernel word
+        if (got == 0 && (source != FROM_STRIPE_SET || set.ceiling == 0)) begin
+          lane_ok = 1;
+          if (own_full > 0) begin
+            lane_cut = 1;
+            if (matched_full < 0) matched_full = own_full;
+          end
+        end
+
+        if (source == FROM_RESET_SET) begin
+          logic [63:0] reset_words[$];
+          if (own_full >= 0 && under_ceiling(own_full, set.ceiling) != 0) reset_ceiling_lanes++;
+          if (kernel_candidates(0, beat.complete, reset_words))
+            foreach (reset_words[index])
+              if (under_ceiling(filter_pixel(sums, reset_words[index]), set.ceiling) != 0) begin
+                reset_word_lanes++;
+                break;
+              end
+        end
+
+        if (!lane_ok) matched = 0;
+        if (lane_cut) stripe.cut_lanes++;
+        if (matched_full >= 0 && next != null && under_ceiling(matched_full, next.set.ceiling) != got) distinct = 1;
+      end
+
+      if (source == FROM_RESET_SET) blank_beats++;
+      if (source == FROM_EITHER_SET && all_zero && own_above_zero) window_zero_beats++;
+      if (source == FROM_EITHER_SET && !(all_zero && own_above_zero)) window_own_beats++;
+      return matched;
+    endfunction
+`endif
 
     // metrology clock edge
 

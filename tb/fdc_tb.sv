@@ -100,6 +100,11 @@ module fdc_tb;
   bit met_taken;
   longint met_words_taken;
 
+`ifdef FDC_BLANK
+  always @(negedge met_rst_n)
+    if (model != null) model.met_pin_fall($realtime);
+`endif
+
   always @(posedge met_clk) begin
     if (model != null)
       model.metrology_edge(met_tvalid, met_tready, met_tdata, met_tlast, met_rst_n);
@@ -874,6 +879,9 @@ module fdc_tb;
     int newer_before;
     string outcome;
     watchdog_cycles = 40000;
+`ifdef FDC_BLANK
+    watchdog_cycles = 70000;
+`endif
     met_gap_percent = 0;
     power_up();
 
@@ -893,7 +901,14 @@ module fdc_tb;
       #(8 * MET_PERIOD_NS);
       met_rst_n = 1;
 
+`ifdef FDC_BLANK
+      // the output stays blank until a complete set, so a tile follows
+      make_tile(TILE_SPREAD);
+      send_tile();
+      wait_settled();
+`else
       wait_cycles(30);
+`endif
       newer_before = model.newer_word_matches;
       push_stripe(1);
       wait_quiet();
@@ -1237,9 +1252,342 @@ module fdc_tb;
     if (case_name == "" || case_name == "backlog") case_backlog();
     if (case_name == "" || case_name == "pixel") case_pixel();
     if (!ceiling_started) model.bench_fail({"unknown ceiling case ", case_name});
+`ifdef FDC_BLANK
+    // The design's bench entry has room for no further run, so the whole
+    // ceiling run of release 1.3 goes on with the blank cases.
+    $display("ceiling: %0d lanes after metrology resets blanked where the stripe's ceiling gives more",
+             model.reset_ceiling_lanes);
+    if (case_name == "") run_blank_cases("");
+`else
     $display("ceiling: %0d lanes after metrology resets at 255 where the stripe's ceiling differs, %0d lanes of %0d beats matched only with the other set's ceiling",
              model.reset_ceiling_lanes, model.mixed_lanes, model.mixed_beats);
+`endif
   endtask
+
+`ifdef FDC_BLANK
+  // Release 1.3: the output is blank from a metrology reset until a complete
+  // set becomes active at a stripe start. The cases start like the ceiling
+  // cases, from both resets with bank 0 pass-through and bank 1 random, so
+  // that a blanked stripe would otherwise show its input.
+
+  int case_blank_beats;
+  int case_reset_words;
+  int case_marks;
+
+  task automatic begin_blank_case(string name, longint budget, bit load_kernels = 1);
+    if (!ceiling_started) begin
+      power_up();
+      ceiling_started = 1;
+    end else begin
+      wait_quiet();
+      wait_settled();
+      both_resets(0, -1);
+      wait_cycles(40);
+    end
+    if (load_kernels && !ceiling_kernels) begin
+      push_word(header(KERNEL, 0, 128), 0);
+      for (int pair = 0; pair < 64; pair++) push_kernel_pair(plain_kernel(256, 0), pair == 63);
+      send_kernels(64, 64);
+      ceiling_kernels = 1;
+    end
+    watchdog_cycles = model.cycle + budget;
+    case_first_stripe = model.stripes.size();
+    case_marks = marks_driven;
+    case_blank_beats = model.blank_beats;
+    case_reset_words = model.reset_word_lanes;
+    $display("case %s from cycle %0d", name, model.cycle);
+  endtask
+
+  // Every stripe below 255 must have cut some pixel, a blanked one included,
+  // except the first unknown ones, whose kernel words nobody wrote.
+  task automatic end_blank_case(string name, int ceilings[$], int unknown = 0);
+    wait_quiet();
+    if (model.stripes.size() - case_first_stripe != ceilings.size())
+      model.bench_fail($sformatf("case %s started %0d stripes, expected %0d", name,
+                                 model.stripes.size() - case_first_stripe, ceilings.size()));
+    foreach (ceilings[index]) begin
+      stripe_record stripe;
+      if (case_first_stripe + index >= model.stripes.size()) break;
+      stripe = model.stripes[case_first_stripe + index];
+      $display("case %s stripe %0d: ceiling %0d, %0d pixels cut, %0d beats after the next swap (%0d would differ)",
+               name, stripe.number, stripe.set.ceiling, stripe.cut_lanes, stripe.late_beats, stripe.late_distinct);
+      if (stripe.set.ceiling != ceilings[index])
+        model.bench_fail($sformatf("case %s stripe %0d takes ceiling %0d, expected %0d", name,
+                                   stripe.number, stripe.set.ceiling, ceilings[index]));
+      if (index >= unknown && ceilings[index] < FULL_SCALE && !stripe.aborted && stripe.cut_lanes == 0)
+        model.bench_fail($sformatf("case %s stripe %0d: the ceiling cut no pixel", name, stripe.number));
+    end
+    $display("case %s: %0d beats blanked by a metrology reset, %0d lanes where the reset set's kernel word would have shown",
+             name, model.blank_beats - case_blank_beats, model.reset_word_lanes - case_reset_words);
+  endtask
+
+  // The pin falls a quarter period after pixel edge first_edge - 1, so that
+  // first_edge is the first to see it, as the model counts cycles.
+  task automatic met_reset_at_edge(longint first_edge);
+    do begin
+      @(posedge pix_clk);
+      #(0.25 * pix_period_ns);
+    end while (model.cycle < first_edge - 1);
+    if (model.cycle != first_edge - 1)
+      model.bench_fail($sformatf("metrology reset meant for pixel edge %0d comes at %0d", first_edge, model.cycle + 1));
+    met_rst_n = 0;
+    met_reset_time = $realtime;
+    met_abort();
+  endtask
+
+  // the cycle of the sos beat of the stripe just marked
+  task automatic marked_start(int count, output longint start);
+    wait_mark(count);
+    @(posedge pix_clk);
+    #(0.25 * pix_period_ns);
+    start = model.stripes[$].start;
+  endtask
+
+  // From power-up, kernel SRAMs random: stripes with no set, then with a set
+  // that lacks its tile, are blank; the tile lifts the blank at the next start
+  // with the CEILING sent before it.
+  task automatic case_powerup();
+    int ceilings[$] = '{0, 0, 200, 200};
+    begin_blank_case("powerup", 14000, 0);
+    met_gap_percent = 10;
+    push_stripe(2, 10);
+    wait_quiet();
+
+    send_kernel_word(0, plain_kernel(256, 0));
+    send_kernels(64, 64);
+    send_focal(random_range(-300, 300));
+    send_scale(random_range(30, 80), random_range(0, 40000));
+    send_bank(1);
+    send_ceiling(200);
+    wait_settled();
+    push_stripe(1);
+    wait_quiet();
+
+    make_tile(TILE_SPREAD);
+    send_tile();
+    wait_settled();
+    push_stripe(2);
+    wait_quiet();
+    push_stripe(1, 20);
+    end_blank_case("powerup", ceilings, 1);
+  endtask
+
+  // The blank lifts with the default ceiling where only a tile was sent, and
+  // later, after a reset between stripes, with a CEILING value. The stripes
+  // run back to back, so the last nine beats of the blanked stripe leave after
+  // the lift and the lifted stripe's last nine after the next swap.
+  task automatic case_lift();
+    int ceilings[$] = '{0, 255, 90, 0, 90};
+    stripe_record blanked;
+    begin_blank_case("lift", 16000);
+    met_gap_percent = 0;
+    wait_settled();
+    push_stripe(2);
+    push_idle(FLUSH_BEATS);
+    push_stripe(2, 0, 20);
+    push_idle(FLUSH_BEATS);
+    push_stripe(2);
+    wait_mark(case_marks + 1);
+    make_tile(TILE_SMOOTH);
+    send_tile();
+    wait_mark(case_marks + 2);
+    send_ceiling_set(90, 1);
+    wait_quiet();
+    wait_settled();
+
+    start_met_reset();
+    end_met_reset(10 * MET_PERIOD_NS);
+    wait_cycles(40);
+    push_stripe(2);
+    push_idle(FLUSH_BEATS);
+    push_stripe(2, 10);
+    wait_mark(case_marks + 4);
+    send_ceiling(90);
+    make_tile(TILE_SPREAD);
+    send_tile();
+    end_blank_case("lift", ceilings);
+
+    blanked = model.stripes[case_first_stripe];
+    if (blanked.late_beats != OUTPUT_STAGES || blanked.late_distinct == 0)
+      model.bench_fail($sformatf("lift: %0d beats of the blanked stripe after the swap, %0d of them telling the ceilings apart",
+                                 blanked.late_beats, blanked.late_distinct));
+    if (model.stripes[case_first_stripe + 1].start != blanked.eos_cycle + FLUSH_BEATS + 1)
+      model.bench_fail("lift: the lifted stripe does not start at the earliest cycle");
+  endtask
+
+  // A metrology reset in mid-stripe under ceiling 60 from bank 1, with bank 0
+  // holding pass-through words, at every pixel cycle from 10 before to 8
+  // after the first of six idle input cycles in row 2. Output row 0 is
+  // completed by row 2, so the idle cycles stop the completions and the beats
+  // before them either meet the blank on their way to the clamp or leave.
+  task automatic case_midstripe();
+    localparam int GAP_AT = 128;
+    localparam int GAP = 6;
+    int ceilings[$];
+    begin_blank_case("midstripe", 60000);
+    met_gap_percent = 0;
+    for (int offset = -10; offset <= 8; offset++) begin
+      longint start;
+      longint gap;
+      int blank_before = model.blank_beats;
+      int zero_before = model.window_zero_beats;
+      int own_before = model.window_own_beats;
+      int words_before = model.reset_word_lanes;
+      send_ceiling_set(60, 1);
+      wait_settled();
+
+      for (int row = 0; row < 3; row++)
+        for (int column = 0; column < BEATS; column++) begin
+          if (row == 2 && column == GAP_AT) push_idle(GAP);
+          push_beat(row == 0 && column == 0, row == 2 && column == BEATS - 1, beat_data(DATA_RANDOM, row, column),
+                    row == 0 && column == 0);
+        end
+      marked_start(case_marks + offset + 11, start);
+      gap = start + 2 * BEATS + GAP_AT;
+      met_reset_at_edge(gap + offset);
+      end_met_reset(10 * MET_PERIOD_NS);
+      wait_quiet();
+      wait_settled();
+      ceilings.push_back(60);
+
+      $display("midstripe: reset seen first at edge %0d, %0d after the idle cycles begin: %0d beats blanked, %0d before the blank edge left as 0, %0d with their own set",
+               gap + offset, offset, model.blank_beats - blank_before, model.window_zero_beats - zero_before,
+               model.window_own_beats - own_before);
+      if (model.blank_beats == blank_before || model.reset_word_lanes == words_before)
+        model.bench_fail($sformatf("midstripe offset %0d: no blanked lane where the reset set's word would have shown", offset));
+    end
+    end_blank_case("midstripe", ceilings);
+  endtask
+
+  // A metrology reset at each pixel cycle from 4 before to 3 after the start
+  // of a stripe whose complete set (ceiling 80, bank 0) waits for it, behind a
+  // stripe at ceiling 60 from bank 1. Swapped or not, the new stripe is blank.
+  task automatic case_swap();
+    int ceilings[$];
+    begin_blank_case("swap", 40000);
+    met_gap_percent = 0;
+    for (int offset = -4; offset <= 3; offset++) begin
+      longint start;
+      stripe_record later;
+      int blank_before = model.blank_beats;
+      send_ceiling_set(60, 1);
+      wait_settled();
+      push_stripe(2);
+      push_idle(FLUSH_BEATS);
+      push_stripe(2);
+      marked_start(case_marks + 2 * (offset + 4) + 1, start);
+      send_ceiling_set(80, 0);
+      met_reset_at_edge(start + 2 * BEATS - 1 + FLUSH_BEATS + 1 + offset);
+      end_met_reset(10 * MET_PERIOD_NS);
+      wait_quiet();
+      wait_settled();
+
+      // The set swaps in only where the reset acts after the swap's edge.
+      later = model.stripes[$];
+      ceilings.push_back(60);
+      ceilings.push_back((offset >= 0) ? 80 : 0);
+      $display("swap: reset seen first %0d cycles from the start: %0d beats blanked, the stripe takes ceiling %0d",
+               offset, model.blank_beats - blank_before, later.set.ceiling);
+      if (later.set.ceiling != 0 && model.blank_beats - blank_before < later.rows * BEATS)
+        model.bench_fail($sformatf("swap offset %0d: the stripe after the reset is not blanked as a whole", offset));
+    end
+    end_blank_case("swap", ceilings);
+  endtask
+
+  // A metrology reset in the middle of a kernel reload blanks the rest of the
+  // stripe. The reload and a set sent again lift it. A reset in mid-tile then
+  // leaves no complete set, and a tile alone lifts the blank at 255.
+  task automatic case_commands();
+    int ceilings[$] = '{70, 120, 0, 255};
+    begin_blank_case("commands", 30000);
+    met_gap_percent = 10;
+    send_ceiling_set(70, 1);
+    wait_settled();
+    push_stripe(4);
+    wait_mark(case_marks + 1);
+    send_kernels(128, 64);
+    wait_cycles(150);
+    start_met_reset();
+    end_met_reset(10 * MET_PERIOD_NS);
+    wait_quiet();
+    wait_settled();
+
+    send_kernels(128, 64);
+    send_ceiling_set(120, 2);
+    wait_settled();
+    push_stripe(4);
+    wait_mark(case_marks + 2);
+    make_tile(TILE_SMOOTH);
+    send_tile();
+    wait_cycles(400);
+    start_met_reset();
+    end_met_reset(10 * MET_PERIOD_NS);
+    wait_quiet();
+    wait_settled();
+
+    push_stripe(2, 10);
+    wait_mark(case_marks + 3);
+    make_tile(TILE_SPREAD);
+    send_tile();
+    wait_quiet();
+    wait_settled();
+    push_stripe(2, 10);
+    end_blank_case("commands", ceilings);
+  endtask
+
+  // A pixel reset alone, in a blanked stripe and while a complete set waits,
+  // neither lifts the blank nor loses the set. Then a metrology reset, and
+  // both together, each at its minimum length in mid-stripe.
+  task automatic case_resets();
+    int ceilings[$] = '{0, 0, 150, 40, 0};
+    begin_blank_case("resets", 20000);
+    met_gap_percent = 10;
+    push_stripe(3);
+    wait_mark(case_marks + 1);
+    wait_cycles(600);
+    pixel_reset(8);
+    push_stripe(2);
+    wait_quiet();
+
+    send_ceiling_set(150, 1);
+    wait_settled();
+    pixel_reset(8);
+    push_stripe(4);
+    wait_mark(case_marks + 3);
+    wait_cycles(700);
+    start_met_reset();
+    end_met_reset(8 * MET_PERIOD_NS);
+    wait_quiet();
+    wait_settled();
+
+    send_ceiling_set(40, 0);
+    wait_settled();
+    push_stripe(3);
+    wait_mark(case_marks + 4);
+    wait_cycles(650);
+    both_resets(2, -1);
+    end_blank_case("resets", ceilings);
+  endtask
+
+  task automatic run_blank_cases(string case_name);
+    bit known = 0;
+    if (case_name == "" || case_name == "powerup") begin case_powerup(); known = 1; end
+    if (case_name == "" || case_name == "lift") begin case_lift(); known = 1; end
+    if (case_name == "" || case_name == "midstripe") begin case_midstripe(); known = 1; end
+    if (case_name == "" || case_name == "swap") begin case_swap(); known = 1; end
+    if (case_name == "" || case_name == "commands") begin case_commands(); known = 1; end
+    if (case_name == "" || case_name == "resets") begin case_resets(); known = 1; end
+    if (!known) model.bench_fail({"unknown blank case ", case_name});
+    $display("blank: %0d beats blanked by a metrology reset, %0d lanes of them where the reset set's kernel word would have shown, %0d beats before the blank edge left as 0 and %0d with their own set",
+             model.blank_beats, model.reset_word_lanes, model.window_zero_beats, model.window_own_beats);
+  endtask
+
+  task automatic test_blank();
+    string case_name = "";
+    void'($value$plusargs("case=%s", case_name));
+    run_blank_cases(case_name);
+  endtask
+`endif
 `else
   task automatic test_ceiling();
     model.bench_fail("test ceiling needs the bench built with FDC_CEILING (release 1.1)");
@@ -1349,6 +1697,9 @@ module fdc_tb;
       "minreset": test_min_reset();
       "sweep": test_sweep();
       "ceiling": test_ceiling();
+`ifdef FDC_BLANK
+      "blank": test_blank();
+`endif
       default: model.bench_fail({"unknown test ", test_name});
     endcase
     finish_run();

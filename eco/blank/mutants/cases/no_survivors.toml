@@ -1,0 +1,1 @@
+# No survivors listed
