@@ -8,8 +8,11 @@ design = "eco/ceiling/design.json"
 ceiling_build = "build/ceiling"
 edited = "build/ceiling/b"
 
+# The equivalence reference is release 1.0's synthesized netlist with only
+# the ceiling's new registers and changed register inputs taken from the
+# patched RTL's synthesis (make ceiling-reference)
 [files]
-synth = "$ceiling_build/synth/fdc.v"
+synth = "$ceiling_build/reference/fdc.v"
 def = "$edited/fdc.def"
 gds = "$edited/fdc.gds"
 
