@@ -67,6 +67,8 @@ $(BLANK_ECO)/fdc.odb: $(BLANK_ECO)/stamps/eco.sum
 	$(call check_constraint_log,$(@D)/eco.log)
 	grep '^eco:' $(@D)/eco.log
 	cat $(@D)/edit.rpt $(@D)/summary.rpt
+	python3 eco/blank/scripts/touched_layers.py --start $(@D)/start/fdc.def --edited $(@D)/fdc.def \
+	    --expected $(@D)/rerouted_nets.txt --report $(@D)/touched_layers.rpt
 	mv $@.new $@
 
 $(BLANK_ECO)/fdc.def $(BLANK_ECO)/fdc.v $(BLANK_ECO)/fdc_slow.spef $(BLANK_ECO)/fdc_fast.spef: $(BLANK_ECO)/fdc.odb
@@ -80,6 +82,17 @@ $(BLANK_ECO)/fdc.gds: $(BLANK_ECO)/fdc.def flow/scripts/gds.py
 
 blank-eco: blank-start
 	$(MAKE) --no-print-directory $(BLANK_ECO)/fdc.odb $(BLANK_ECO)/fdc.gds
+
+# The wiring check must fail on a copy of the edited layout with one wire of
+# a clock net moved by a track
+BLANK_WIRING_CASE = $(BLANK_ECO)/cases/moved_clock_wire
+.PHONY: blank-touched-layers-fails
+blank-touched-layers-fails: $(BLANK_ECO)/fdc.def
+	mkdir -p $(BLANK_WIRING_CASE)
+	awk -f tests/cases/touched_layers/move_clock_wire.awk $(BLANK_ECO)/fdc.def > $(BLANK_WIRING_CASE)/fdc.def
+	! python3 eco/blank/scripts/touched_layers.py --start $(BLANK_ECO)/start/fdc.def --edited $(BLANK_WIRING_CASE)/fdc.def \
+	    --expected $(BLANK_ECO)/rerouted_nets.txt --report $(BLANK_WIRING_CASE)/touched_layers.rpt > $(BLANK_WIRING_CASE).log
+	grep 'FAIL, 1 nets outside the edit differ, such as clknet_' $(BLANK_WIRING_CASE).log
 
 # Hand-off views of release 1.3, one session per corner
 BLANK_VIEWS = $(BLANK_ECO)/views
@@ -158,19 +171,30 @@ blank-floorplan-check: $(BLANK_ECO)/fdc.def
 blank-latency:
 	tclsh tests/latency/latency_check.tcl "$$(ls build/signoff/fdc_160_1_3/bench/run.test=workload*.log 2>/dev/null | head -1)"
 
-BLANK_SCRIPTS = blank-clock-check blank-handoff-sdc-check blank-floorplan-check blank-scan-shift blank-reset blank-reset-fails blank-latency
+BLANK_SCRIPTS = blank-reference-equivalence blank-equiv-unedited blank-equivalence blank-touched-layers-fails blank-abstract-pins blank-clock-check blank-handoff-sdc-check blank-floorplan-check blank-scan-shift blank-reset blank-reset-fails blank-latency
 blank-scripts:
 	status=0; for script in $(BLANK_SCRIPTS); do \
 	    $(MAKE) --no-print-directory -j1 $$script || { echo "$$script failed"; status=1; }; \
 	done; exit $$status
 
 # Sign-off of release 1.3
-.PHONY: blank-signoff-run signoff-blank
-blank-signoff-run: blank-rtl
-	$(MAKE) --no-print-directory -j1 blank-eco
-	$(MAKE) --no-print-directory -j1 blank-handoff
+# The grade's own makes share its build folder with release 1.3's start, so
+# the grade's layout and hand-off, then release 1.3's edit, reference and
+# hand-off are made one at a time. The two sign-off runs then go side by side.
+BLANK_BUILD_STEPS = grade-gds grade-handoff blank-rtl blank-eco blank-synth blank-reference blank-handoff
+.PHONY: blank-build blank-signoff-run grade-blank-signoff-run signoff-blank
+blank-build:
+	for step in $(BLANK_BUILD_STEPS); do $(MAKE) --no-print-directory -j1 $$step || exit 1; done
+
+blank-signoff-run: blank-build
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/fdc_160_1_3.toml $(SIGNOFF_FLAGS) --out build/signoff/fdc_160_1_3; echo $$? > build/signoff/fdc_160_1_3.status
+
+grade-blank-signoff-run: blank-build
+	mkdir -p build/signoff
+	{ $(SIGNOFF) run signoff/fdc_160.toml $(SIGNOFF_FLAGS) --out build/signoff/fdc_160; echo $$? > build/signoff/fdc_160.status; } & \
+	{ $(SIGNOFF) run signoff/fdc_160_1_3.toml $(SIGNOFF_FLAGS) --out build/signoff/fdc_160_1_3; echo $$? > build/signoff/fdc_160_1_3.status; } & \
+	wait
 
 signoff-blank:
 	$(MAKE) --no-print-directory blank-signoff-run

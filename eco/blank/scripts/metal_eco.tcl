@@ -16,8 +16,11 @@ set dbu [$block getDbUnitsPerMicron]
 set started [clock seconds]
 
 # Registers whose next state changes, and the spares that may invert
+# Only inverters are taken. A two-input gate with its inputs joined also
+# inverts, but six of them in one cluster crowded its pins past what the
+# router could close with the other wires fixed.
 set changed_registers {u_cfg.active_ceiling\[*\]*}
-set inverting_spares {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1}
+set inverting_spares {sg13g2_inv_1}
 
 # Extracted parasitics for the timer, with each corner's capacitance
 proc extract_for_timing {spef} {
@@ -232,7 +235,24 @@ puts $handle [join [lsort $rerouted] \n]
 close $handle
 
 # Detailed route of the touched nets
+# Every other net's wire is fixed while the router runs. Held only as dont
+# touch, the router still moved a clock net's wire to reach a spare's pin.
+set rerouted_names {}
+foreach name $rerouted { dict set rerouted_names $name 1 }
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $rerouted_names [$net getName]]} continue
+    lappend held_nets [list $net [$net getWireType]]
+    $net setWireType FIXED
+}
 detailed_route -output_drc $out/drc.rpt -verbose 1
+foreach held $held_nets {
+    lassign $held net type
+    $net setWireType $type
+}
+if {![file exists $out/drc.rpt] || [file size $out/drc.rpt] > 0} {
+    error "eco: the detailed route did not close, see drc.rpt"
+}
 puts "eco: [check_antennas -report_file $out/antenna.rpt] antenna violations"
 set wiring_faults [wiring_faults]
 puts "eco: $wiring_faults wiring faults, $base_wiring_faults in the start"
