@@ -137,15 +137,16 @@ blank-handoff: $(BLANK_VIEWS)/release/fdc.lef $(BLANK_VIEWS)/release/fdc_slow.li
 # The project's own scripts on the edited layout
 BLANK_CHECKS = $(BLANK_ECO)/checks
 .PHONY: blank-clock-check blank-handoff-sdc-check blank-scan-shift blank-reset blank-floorplan-check blank-latency blank-scripts
+# The checks read the grade's settings, its spares and register spread among them
+blank-clock-check blank-handoff-sdc-check blank-scan-shift: export FLOW_GRADE_SETTINGS = $(GRADE_SETTINGS_FILE)
 blank-clock-check: $(BLANK_VIEWS)/fdc_slow.spef $(BLANK_VIEWS)/fdc_fast.spef
-	export FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS_FILE); $(call clock_check,$(BLANK_ECO)/fdc.def,$(BLANK_VIEWS),$(BLANK_CHECKS))
+	$(call clock_check,$(BLANK_ECO)/fdc.def,$(BLANK_VIEWS),$(BLANK_CHECKS))
 
 blank-handoff-sdc-check:
-	export FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS_FILE); \
-	    $(call handoff_sdc_check,$(BLANK_ECO)/fdc.odb,$(BLANK_VIEWS),grade_160/constraints/%.sdc grade_160/constraints/crossings.sdc,$(BLANK_CHECKS)/handoff_sdc)
+	$(call handoff_sdc_check,$(BLANK_ECO)/fdc.odb,$(BLANK_VIEWS),grade_160/constraints/%.sdc grade_160/constraints/crossings.sdc,$(BLANK_CHECKS)/handoff_sdc)
 
 blank-scan-shift: $(BLANK_ECO)/fdc.v
-	export FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS_FILE); $(call scan_shift,$(BLANK_ECO)/fdc.v,$(TESTS_BUILD)/scan/fdc_160_1_3)
+	$(call scan_shift,$(BLANK_ECO)/fdc.v,$(TESTS_BUILD)/scan/fdc_160_1_3)
 
 # The reset run also holds every active ceiling bit known after reset
 blank-reset: $(BLANK_ECO)/fdc.v
@@ -200,3 +201,12 @@ signoff-blank:
 	$(MAKE) --no-print-directory blank-signoff-run
 	$(MAKE) --no-print-directory blank-scripts
 	test "$$(cat build/signoff/fdc_160_1_3.status)" = 0
+
+# The edited nets and the spares that they use, over the cells around them
+.PHONY: blank-picture
+blank-picture: $(BLANK_ECO)/fdc.def eco/blank/scripts/edit_picture.tcl
+	FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) FLOW_DEF=$(BLANK_ECO)/fdc.def FLOW_NETS=$(BLANK_ECO)/rerouted_nets.txt \
+	    FLOW_PICTURE=$(BLANK_ECO)/edit.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit eco/blank/scripts/edit_picture.tcl \
+	    > $(BLANK_ECO)/picture.log 2>&1 || { tail -20 $(BLANK_ECO)/picture.log; exit 1; }
+	grep '^picture:' $(BLANK_ECO)/picture.log
+	ls -la $(BLANK_ECO)/edit.png

@@ -43,4 +43,4 @@ set margin [expr {20 * $dbu}]
 set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($dbu)}] \
     [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($dbu)}] [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
 puts "picture: area $area um"
-save_image -area $area -resolution 0.25 $::env(FLOW_PICTURE)
+save_image -area $area -resolution 0.6 $::env(FLOW_PICTURE)
