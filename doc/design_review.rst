@@ -274,9 +274,9 @@ blank case after the ceiling cases.
      - The change alters eight existing registers and needs spare gates but no spare flop. A used spare gate keeps its cell and place and carries no clock, so neither ``base_layers`` nor ``clock_tree`` reports it, and an ``except`` entry that names it matches no change and fails the frozen check on a correct layout.
      - blocking
      - ``except`` names only what the kept items report as changed, such as a used spare flop that becomes a clock sink, and never a spare gate.
-     - run record of release 1.3: sign-off's frozen check of the edited grade, with its cells added, removed and moved (moved 0)
+     - run record of release 1.3: sign-off's frozen check of the edited grade passes with no ``except`` (base layers, clock tree, ports, pins, pin order and outline 0 changes; cells added, removed, resized and moved 0; 52 nets rerouted), with eight spare inverters in use
    * - B3
      - Release 1.1 compared its edited database with a whole resynthesis of the patched RTL, and sign-off left 15 next states of an untouched multiplier undecided. An 8-bit change compared the same way would likely stay open too.
      - serious
      - The equivalence reference is the grade's synthesized netlist with only the changed registers' input cones taken from the patched RTL's synthesis, and the project's equivalence checker proves it equal to the patched RTL. Sign-off's rtl check and that checker also compare the edited netlist with the patched RTL.
-     - run record of release 1.3: equivalence of release 1.2's unedited database against the reference, which must differ in exactly the changed next states, then of the edited database, which must pass
+     - run record of release 1.3: the reference is equivalent to the patched RTL (project's checker); sign-off's ``equiv`` of release 1.2's unedited database against it differs in exactly the eight ``u_cfg.active_ceiling`` next states (``make blank-equiv-unedited``), and of the edited database passes; the same kind of reference decides every point for release 1.1's two configurations

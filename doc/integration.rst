@@ -255,6 +255,40 @@ What differs from revision B:
   and the output regions for metal-only fixes. They have no pins at the
   block's edge and change nothing at the top.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 160 MHz grade with the output blanked after a metrology
+reset (interface, Output ceiling and Resets). It replaces release 1.2 in the
+same top with nothing changed at the pins. Its views are committed under
+``handoff/release_1_3``, and ``make blank-handoff`` writes them with the
+plain constraints, the netlist, the database, the GDS and the pin-order file
+into ``build/fdc_160_1_3/eco/views``.
+
+What changes for the top:
+
+- Pins and views. The outline, every pin shape, the pin order and the
+  supply pins are release 1.2's. The abstract equals release 1.2's but for
+  its header line (``make blank-abstract-pins``), and the pin-order file is
+  revision B's, unchanged. The figures of the timing models differ from release
+  1.2's by 4.7 ps at most at the slow corner and 1.6 ps at the fast one.
+- Behaviour. From a metrology reset, power-up included, every output pixel
+  is 0 until the first complete stripe set becomes active at a stripe start,
+  and that set lifts the blank with its own ceiling. A metrology unit that
+  sends a complete set before the first stripe sees no difference. A pixel
+  reset alone changes nothing here.
+- Masks. The edit is metal-only. It rewires 52 signal nets on Metal1 to
+  Metal5 and Via1 to Via4, so those nine masks change, and every base layer,
+  Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.2's. No
+  supply wire changes.
+- Spares. Eight spare inverters are in use (two in each of the clusters
+  ``spare_output_0``, ``spare_output_1``, ``spare_control_5`` and
+  ``spare_lane1_0``). 222 spare gates, the 115 tie cells and all 23 spare
+  flops are left for later fixes.
+- Clock and timing. The clock tree is release 1.2's, cell for cell and wire
+  for wire, and its insertion, skew and mean arrivals are unchanged, so the
+  plain constraints give the same port budgets.
+
 Routing over the block
 ----------------------
 

@@ -746,3 +746,35 @@ these. The mid-stripe case puts the reset at every cycle from 10 before to 8
 after a gap of six idle input cycles, with ceiling 60 in bank 1 and
 pass-through words in bank 0, so that release 1.1's output would differ from
 release 1.3's there (design review, Release 1.3).
+
+Metal-only edit
+~~~~~~~~~~~~~~~
+
+The grade's base layers count as taped out, so release 1.3 is made on the
+routed database of release 1.2 by rewiring and spare cells alone. Every cell
+keeps its master and place, fill included, and the clock tree, the ports,
+pins and outline, the power grid and everything above Metal5 stay as
+released.
+
+Each active ceiling bit takes its next state from an ``sg13g2_a22oi_1``
+whose data terms are the inverted pending and active bits and whose select
+terms are ``swap`` and ``not swap``, both low in reset. The gate therefore
+gives 1 in reset, which was release 1.1's 255. Taking the two data terms from
+the registers directly makes the gate give the inverse of the release 1.3
+next state, and one spare inverter between the gate and the D pin restores
+it. That is eight spare inverters and 16 rewired gate inputs, with no spare
+flop, so the chains and the clock tree are untouched.
+
+The spares are the nearest free ``sg13g2_inv_1`` cells, two in each of four
+clusters (output region 0 and 1, control region 5, lane 1). The furthest
+lies 193 um from its gate. At 6.25 ns that costs little: the next-state
+paths come from the reset synchronizer and the pending register and had
+more than 0.3 ns to spare, and the timing after the edit is in the run
+record. The two-input spares were tried as inverters too, which brings six
+of them into one cluster. The router could reach their joined pins only by
+moving wires of the released layout, a clock net among them, so only
+inverters are used and every other wire is fixed while the edited nets are
+routed.
+
+After the edit 222 spare gates and all 23 spare flops are free. The 16
+inverters that fed the data terms keep their inputs and drive nothing.
