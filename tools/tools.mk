@@ -22,6 +22,17 @@ endef
 EQUIV_DIR = $(realpath $(FDC_BUILD))/equivalence
 EQUIV_RTL = $(FDC_BUILD)/synth/rtl.f
 EQUIV_THREADS ?= 8
+
+# Registers free, from a reset (mode replace), or paired one to one by name
+# from any state (mode strict), where copies of a clock gate may stand for
+# the one of the reference. The grade's tree copies clock gates per band,
+# and in free mode the search found no relation for those copies within
+# its budget, where paired mode proves the edited grade in about a minute.
+EQUIV_REGISTERS ?= free
+EQUIV_CLAIM_free = "mode: replace" \
+    "golden_x: $$(if grep -q '^x ' $(EQUIV_DIR)/in/findings.txt; then echo dont_care; else echo free; fi)" \
+    "reset: {pix_rst_n: 0$(comma) met_rst_n: 0}" "reset_cycles: 8"
+EQUIV_CLAIM_paired = "registers: paired" "golden_x: free" "cloned_gates: allow"
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top fdc -G LANES=$(LANES) --remove-port scan_out \
@@ -37,14 +48,11 @@ define run_equivalence
 	    "verilog_design1_top: 'fdc'" \
 	    "verilog_design2_top: 'fdc'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB) $(MACRO_SLOW_LIBS),'$(lib)'))]" \
-	    "mode: replace" \
-	    "golden_x: $$(if grep -q '^x ' $(EQUIV_DIR)/in/findings.txt; then echo dont_care; else echo free; fi)" \
+	    $(EQUIV_CLAIM_$(EQUIV_REGISTERS)) \
 	    "coarse_cells: true" \
 	    "clock: [pix_clk, met_clk]" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
-	    "reset: {pix_rst_n: 0, met_rst_n: 0}" \
-	    "reset_cycles: 8" \
 	    "hints: ['in/stages']" \
 	    "budget_wall_s: 1800" \
 	    "threads: $(EQUIV_THREADS)" \
