@@ -44,10 +44,11 @@ ceiling-reference-equivalence: EQUIV_RTL = $(CEILING_BUILD)/synth/rtl.f
 ceiling-reference-equivalence: $(CEILING_REFERENCE)
 	$(call run_equivalence,$(CEILING_REFERENCE),$(FDC_BUILD)/synth/stages)
 
-# Release 1.3's edited netlist against the patched RTL
+# Release 1.3's edited netlist against the patched RTL, register by register
 BLANK_EDITED = $(BLANK_BUILD)/eco/fdc.v
 blank-equivalence: EQUIV_DIR = $(realpath $(BLANK_BUILD)/eco)/equivalence
 blank-equivalence: EQUIV_RTL = $(BLANK_BUILD)/synth/rtl.f
+blank-equivalence: EQUIV_REGISTERS = paired
 blank-equivalence: $(BLANK_EDITED) $(BLANK_SYNTH)
 	$(call run_equivalence,$(BLANK_EDITED),$(GRADE_BUILD)/synth/stages)
 
