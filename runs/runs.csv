@@ -49,3 +49,7 @@ grade-t10,2026-12-25,after 53cb5ba,final,0.291,0.000,0.055,1,0,,port buffers don
 grade-final,2026-12-25,5f1ad16,final,0.304,0.000,0.063,1,0,1474567,port buffers held in repair only; skew 0.503/0.204 ns, spread 0.236 ns; second placement 0.223/0.030 ns, skew 0.496 ns, spread 0.184 ns
 release-fdc_160,2026-12-25,37b63a7,signoff,0.330,0.000,0.099,1,0,,signoff run --release of fdc_160 in the project's folder: SIGNOFF PASS (32 passed)
 release-1.2-clone,2026-12-26,37b63a7,signoff,0.330,0.000,0.099,1,0,,make -j4 signoff on a fresh clone: fdc_160 PASS (31), fdc PASS, fdc_eco PASS, fdc_1_1 and fdc_eco_1_1 OPEN (equiv); every own script passes; make exit 0 in 114 minutes
+blank-t1,2026-12-26,6e8ac9b,eco,0.304,0.000,0.063,,0,1474567,metal-only edit with joined two-input spares (six in one cluster); route closed but the router moved a clock net wire and a data net segment
+blank-t2,2026-12-26,after 6e8ac9b,eco,0.304,0.000,0.063,,0,1474567,other nets held dont touch during the route; the same two nets moved
+blank-t3,2026-12-26,after 6e8ac9b,eco,0.304,0.000,0.063,,1,1474567,every other wire fixed during the route; 1 Metal1 spacing marker between two joined spares
+blank-final,2026-12-26,c04fc3a,signoff,0.330,0.000,0.099,,0,1474567,spare inverters only with every other wire fixed; exactly the 52 edited nets changed; SIGNOFF PASS (31 passed) with --record

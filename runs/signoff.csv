@@ -27,6 +27,20 @@ fdc_160,setup_slack_ns,0.330012
 fdc_160,synth_cells,30090
 fdc_160,timed_endpoints,18162
 fdc_160,wire_length_um,2.57934e+06
+fdc_160_1_3,bench_mpixel_per_s,640
+fdc_160_1_3,cell_area_um2,604270
+fdc_160_1_3,core_area_um2,2.56441e+06
+fdc_160_1_3,die_area_um2,2.63633e+06
+fdc_160_1_3,excepted_endpoints,632
+fdc_160_1_3,exceptions,15
+fdc_160_1_3,hold_slack_ns,0.099428
+fdc_160_1_3,max_delays_ns,6
+fdc_160_1_3,period_ns,6.25
+fdc_160_1_3,power_mw,87.4486
+fdc_160_1_3,setup_slack_ns,0.330094
+fdc_160_1_3,synth_cells,30102
+fdc_160_1_3,timed_endpoints,18162
+fdc_160_1_3,wire_length_um,2.58143e+06
 fdc_1_1,bench_mpixel_per_s,560.07
 fdc_1_1,cell_area_um2,589656
 fdc_1_1,core_area_um2,2.56441e+06

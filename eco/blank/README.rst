@@ -81,8 +81,18 @@ Target                          What it does
                                 and its GDS in ``build/fdc_160_1_3/eco``
 ``blank-handoff``               Views, plain constraints, netlist and database
 ``blank-abstract-pins``         The abstract against release 1.2's, header aside
-``blank-scripts``               Clock check, plain SDC check, floorplan check,
-                                scan shift, four-state reset and its failing case,
-                                pixel latency
+``blank-reference``             Equivalence reference: the grade's synthesized
+                                netlist with the changed cones of the patched RTL's
+                                synthesis (``eco/blank/equivalence.mk``)
+``blank-equivalence``           The edited netlist against the patched RTL, by the
+                                project's equivalence checker, registers paired
+``blank-equiv-unedited``        Sign-off's equiv of release 1.2's database against
+                                the reference, which must differ in exactly the
+                                eight changed next states
+``blank-scripts``               The three above with the reference's own proof, the
+                                wiring check's failing case, the abstract's pins,
+                                clock check, plain SDC check, floorplan check, scan
+                                shift, four-state reset and its failing case, pixel
+                                latency
 ``signoff-blank``               Sign-off of release 1.3 and its own scripts
 ==============================  ====================================================
