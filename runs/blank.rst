@@ -159,6 +159,24 @@ clock gate standing for the reference's gate, and is the stronger of the
 two for registers; the verdict lines are kept with the tools' log excerpts
 (``tools/logs/release_1_3_equivalence.txt``).
 
+Hand-off
+--------
+
+``make blank-handoff`` writes the database, GDS, abstract, timing models at
+both corners (each corner in a session of its own), netlist, SPEF at both
+corners, plain SDC for each mode and corner and the pin-order file into
+``build/fdc_160_1_3/eco/views``. The abstract against release 1.2's::
+
+    $ diff handoff/grade_160/fdc.lef handoff/release_1_3/fdc.lef
+    1c1
+    < # fdc, revision B at 160 MHz: abstract, written by make views
+    ---
+    > # fdc, revision B at 160 MHz of release 1.3: abstract, written by make views
+
+The pin-order file is revision B's, unchanged. The timing models' figures
+differ from release 1.2's by 4.7 ps at most at the slow corner and 1.6 ps at
+the fast one. The plain SDC check passes at every mode and corner.
+
 Sign-off
 --------
 

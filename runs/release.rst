@@ -5,6 +5,76 @@ A release names the commit of its clean-clone run. Each run below was made
 from a fresh clone of that commit with an empty build folder, on the tree
 as it stood, with the records of ``runs/signoff.csv`` committed before it.
 
+Release 1.3 at commit 27bb049
+-----------------------------
+
+Commit 27bb049 holds release 1.3's record rows in ``runs/signoff.csv``
+(from the ``--record`` run on the edited layout of c04fc3a) with the run
+record and the README. At 27bb049, in the project's folder, ``signoff run
+signoff/fdc_160_1_3.toml --release`` gave::
+
+    PASS  frozen       6 of 6 items passed, 494 s
+    PASS  equiv        6 of 6 items passed, 409 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fdc_160_1_3: 32 passed; not applicable: levels, faults
+
+A fresh clone of 27bb049 with an empty build folder then ran ``make -j4
+signoff SIGNOFF_FLAGS="-j 3"``: every layout of the four releases from its
+RTL, the ECOs, the grade and release 1.3's metal-only edit of it, the
+equivalence references, the whole sign-off of the six configurations and
+then every own script. It ended::
+
+    SIGNOFF PASS fdc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS fdc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_1_1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_160_1_3: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_eco_1_1: 31 passed; not applicable: lock, levels, faults
+    fdc: sign-off exit 0
+    fdc_eco: sign-off exit 0
+    fdc_1_1: sign-off exit 0
+    fdc_eco_1_1: sign-off exit 0
+    fdc_160: sign-off exit 0
+    fdc_160_1_3: sign-off exit 0
+    make exit 0
+
+It took 116 minutes. Every own script passed in it: the clock check at each
+mode and corner of the six layouts and on the grade's second placement
+(release 1.3: pix_clk insertion 1.717 ns and skew 0.503 ns at the slow
+corner, as release 1.2), the plain SDC check (``Verdict: PASS`` six times),
+scan shift through all eight chains (``scan: PASS`` six times), the
+four-state reset (``reset: PASS`` on the RTL and the six routed netlists,
+release 1.3's with every active ceiling bit known, and its failing case),
+the latency of 522 cycles on the six benches, the floorplan targets of
+revision A, the grade and release 1.3 (8 spare gates in use), the cell
+counts of release 1.1, release 1.3's wiring check (only the 52 edited nets
+differ) and its failing case, and the equivalence checker on release 1.1's
+edited netlists, release 1.3's reference and release 1.3's edited netlist
+(equivalent on all four, ``tools/logs/release_1_3_equivalence.txt``).
+Sign-off's equiv of release 1.2's unedited database against release 1.3's
+reference failed, as it must, on exactly the eight ``u_cfg.active_ceiling``
+next states. Release 1.1's two configurations now pass whole, with the
+reference that closes their equivalence item. The final DEFs of revision
+A, the grade and release 1.3 in the clone are byte for byte those of the
+project's build.
+
+======================  ====================  ===============  ==============  ============
+Configuration           Verdict               Setup slack      Hold slack      Power
+======================  ====================  ===============  ==============  ============
+``fdc`` (1.0, A)        PASS                  +0.713 ns        +0.067 ns       77.8 mW
+``fdc_eco`` (1.0, B)    PASS                  +0.711 ns        +0.067 ns       78.0 mW
+``fdc_1_1`` (1.1, A)    PASS                  +0.651 ns        +0.068 ns       78.2 mW
+``fdc_eco_1_1`` (1.1,   PASS                  +0.618 ns        +0.067 ns       78.4 mW
+B)
+``fdc_160`` (1.2)       PASS                  +0.330 ns        +0.099 ns       87.5 mW
+``fdc_160_1_3`` (1.3)   PASS, and --release   +0.330 ns        +0.099 ns       87.4 mW
+======================  ====================  ===============  ==============  ============
+
+A first clone of 27bb049 was stopped ten minutes in, while it was still
+building, to run it with three sign-off threads a run as release 1.2's
+clone did, and the stop also ended the first release run; both were
+started again from the beginning and gave the results above.
+
 Release 1.2 at commit 37b63a7
 -----------------------------
 

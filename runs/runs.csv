@@ -53,3 +53,5 @@ blank-t1,2026-12-26,6e8ac9b,eco,0.304,0.000,0.063,,0,1474567,metal-only edit wit
 blank-t2,2026-12-26,after 6e8ac9b,eco,0.304,0.000,0.063,,0,1474567,other nets held dont touch during the route; the same two nets moved
 blank-t3,2026-12-26,after 6e8ac9b,eco,0.304,0.000,0.063,,1,1474567,every other wire fixed during the route; 1 Metal1 spacing marker between two joined spares
 blank-final,2026-12-26,c04fc3a,signoff,0.330,0.000,0.099,,0,1474567,spare inverters only with every other wire fixed; exactly the 52 edited nets changed; SIGNOFF PASS (31 passed) with --record
+release-fdc_160_1_3,2026-12-26,27bb049,signoff,0.330,0.000,0.099,,0,,signoff run --release of fdc_160_1_3 in the project's folder: SIGNOFF PASS (32 passed)
+release-1.3-clone,2026-12-26,27bb049,signoff,0.330,0.000,0.099,,0,,make -j4 signoff on a fresh clone: all six configurations SIGNOFF PASS (fdc_1_1 and fdc_eco_1_1 against the equivalence reference); every own script passes; make exit 0 in 116 minutes

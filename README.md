@@ -85,8 +85,8 @@ patched RTL's synthesis (`make ceiling-reference`, design review, Release
 the patched RTL, and sign-off's equiv of both edited revisions against it
 decides every point and passes (20 s each, where the resynthesis left 15
 undecided after 625 s). `signoff/fdc_1_1.toml` and `signoff/fdc_eco_1_1.toml`
-compare with it from release 1.3 on; their verdicts from the release clone
-are in the Releases table.
+compare with it from release 1.3 on, and in the release clone of 27bb049
+both pass whole (SIGNOFF PASS, 31 passed, Releases table).
 
 ## 160 MHz grade
 
@@ -114,7 +114,7 @@ the project's own scripts on it:
 | Spare cells | about 1% | 368 (23 scan flops, 230 gates, 115 tie cells) |
 | Static IR drop | 2% per rail | 0.08% |
 | Power (workload) | none | 87.5 mW at 160 MHz (revision B, release 1.1: 78.4 mW at 140 MHz) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed; own scripts pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed; own scripts pass; `--release` at 27bb049 SIGNOFF PASS, 32 passed; release clone of 27bb049 SIGNOFF PASS, 31 passed |
 
 ## Release 1.3
 
@@ -145,7 +145,7 @@ commit c04fc3a, and of the project's own scripts on it:
 | Pixel latency, throughput | 522 cycles, 640 Mpixel/s | 522 cycles, 640.0 Mpixel/s |
 | Coverage of the patched RTL | 99% lines, 98% branches | 99.34%, 98.86% |
 | Power (workload), static IR drop | none, 2% | 87.4 mW (87.5), 0.08% |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed; own scripts pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed; own scripts pass; `--release` at 27bb049 SIGNOFF PASS, 32 passed; release clone of 27bb049 SIGNOFF PASS, 31 passed |
 
 ## Releases
 
@@ -155,22 +155,27 @@ it with an empty build folder (`runs/release.rst`):
 | Release | Commit | Clean-clone verdicts |
 |---|---|---|
 | 1.0, revisions A and B | 3123958 | SIGNOFF PASS for `fdc` (30 passed) and `fdc_eco` (31 passed), with `--release` too; every own script passes |
-| 1.1, revisions A and B | 3123958 | SIGNOFF OPEN for `fdc_1_1` and `fdc_eco_1_1` (30 passed, equivalence open as listed); every own script passes, the equivalence checker proves both equal |
+| 1.1, revisions A and B | 3123958 | SIGNOFF OPEN for `fdc_1_1` and `fdc_eco_1_1` (30 passed, equivalence open); every own script passes, the equivalence checker proves both equal. In the clone of 27bb049, with the reference, SIGNOFF PASS for both (31 passed) |
 | 1.2, the 160 MHz grade | 37b63a7 | SIGNOFF PASS for `fdc_160` (31 passed), and with `--release` at 37b63a7 (32 passed); every own script passes; releases 1.0 and 1.1 as above in the same clone |
-| 1.3, the grade with the blank | the commit that lands these records | `signoff run --release` and the fresh clone's `make signoff` run on that commit next, and their verdicts go into `runs/release.rst` and this table |
+| 1.3, the grade with the blank | 27bb049 | SIGNOFF PASS for `fdc_160_1_3` (31 passed), and with `--release` at 27bb049 (32 passed); every own script passes; in the same clone SIGNOFF PASS for `fdc`, `fdc_eco`, `fdc_1_1`, `fdc_eco_1_1` and `fdc_160` |
 
 Release 1.0 was first released at 64ba777 and re-issued at 005d54a; the
 clone of 3123958 replaces both, with the same records, databases, abstracts
 and timing models. The clone of 37b63a7 (114 minutes, `make exit 0`) built
-all three releases again and gave the same verdicts for 1.0 and 1.1. Releases 1.0 and 1.1 stay buildable at the head of main
-by `make signoff-release-1.0` and `make signoff-ceiling`, and release 1.2 by
-`make signoff-grade`; `make signoff` builds all three.
+the first three releases again and gave the same verdicts for 1.0 and 1.1.
+The clone of 27bb049 (116 minutes, `make exit 0`) built all four; its
+layouts are byte for byte those of the project's build, and release 1.1's
+configurations now pass whole against the equivalence reference. Releases
+1.0 to 1.3 stay buildable at the head of main by `make
+signoff-release-1.0`, `make signoff-ceiling`, `make signoff-grade` and `make
+signoff-blank`; `make signoff` builds all four.
 
 ## Status
 
 Releases 1.0, 1.2 and 1.3 are **signed off**, and release 1.1's
-equivalence item is closed by the new reference; the Releases table gives
-each release's clean-clone verdicts. Release 1.0 is the base database of
+equivalence item is closed by the new reference, with SIGNOFF PASS for both
+of its configurations in the release clone of 27bb049; the Releases table
+gives each release's clean-clone verdicts. Release 1.0 is the base database of
 the ECOs, and release 1.2 the start of release 1.3's metal-only edit. The
 pin ECO of revision B changes 38 of 37,177 standard cells (0.10%) against
 the 4% allowance, the ceiling's functional ECO 379 and 375 (1.02% and
