@@ -123,3 +123,7 @@ plain SDC and SPEF of ``$(ECO_VIEWS)``, against revision B's own
 writes ``$(ECO_BUILD)/checks/handoff_sdc/handoff_sdc.rpt`` and holds every
 figure to the same limits. That section tables the differences of both
 revisions.
+
+Later revisions of the released databases live beside this folder: the
+output ceiling of release 1.1 in ``eco/ceiling/`` and the blank of release
+1.3, a metal-only ECO of the 160 MHz grade, in ``eco/blank/``.
