@@ -13,21 +13,25 @@ include tests/tests.mk
 include eco/ceiling/bench.mk
 include eco/blank/equivalence.mk
 include eco/blank/bench.mk
+include eco/blank_ab/blank_ab.mk
 
 .PHONY: ci bench function function-ceiling signoff signoff-early-check
 
-# Both releases, each of both revisions, the 160 MHz grade and its release
-# 1.3: the flow, the ECOs, sign-off and the project's own scripts
+# Releases 1.0 to 1.4: both revisions of releases 1.0, 1.1 and 1.4, the
+# 160 MHz grade and its release 1.3: the flow, the ECOs, sign-off and the
+# project's own scripts. Release 1.4's edits start from release 1.1's
+# databases, so they follow the first make.
 signoff:
 	$(MAKE) --no-print-directory signoff-run signoff-eco-run signoff-ceiling-run-a signoff-ceiling-run-b grade-blank-signoff-run
-	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts ceiling-scripts-a ceiling-scripts-b grade-scripts blank-scripts
-	for name in fdc fdc_eco fdc_1_1 fdc_eco_1_1 fdc_160 fdc_160_1_3; do \
+	$(MAKE) --no-print-directory signoff-fdc14-run-a signoff-fdc14-run-b
+	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts ceiling-scripts-a ceiling-scripts-b grade-scripts blank-scripts fdc14-scripts
+	for name in fdc fdc_eco fdc_1_1 fdc_eco_1_1 fdc_160 fdc_160_1_3 fdc_1_4 fdc_eco_1_4; do \
 	    echo "$$name: sign-off exit $$(cat build/signoff/$$name.status)"; test "$$(cat build/signoff/$$name.status)" = 0 || status=1; \
 	done; exit $${status:-0}
 
 # Landing checks: lock, design, bench and mutants, then the flow through
 # detailed placement with its own checks
-ci: function function-ceiling function-blank flow-ci grade-ci
+ci: function function-ceiling function-blank function-fdc14 flow-ci grade-ci
 	$(MAKE) latency-check latency-check-fails LATENCY_RUN=build/signoff/function
 
 function:
