@@ -238,11 +238,30 @@ endef
 $(eval $(call fdc14_release,a,$(FDC14_A),A,flow/constraints,fdc_1_4,flow/pins/fdc.pins,handoff/release_1_1/revision_a))
 $(eval $(call fdc14_release,b,$(FDC14_B),B,eco/constraints,fdc_eco_1_4,eco/pins/fdc.pins,handoff/release_1_1/revision_b))
 
-# Both revisions: the cell count's failing case, the reference's proof, and
-# each revision's scripts
+# The planner must refuse a database that already holds the edit: its cones
+# no longer give release 1.1's next state. The stage must refuse a plan whose
+# connections the database does not hold.
+FDC14_FAILS = $(FDC14_A)/cases
+.PHONY: fdc14-plan-fails fdc14-stage-fails
+fdc14-plan-fails: $(FDC14_A)/fdc.odb
+	mkdir -p $(FDC14_FAILS)
+	! $(FDC14_PLAN) --netlist $(FDC14_A)/fdc.v --def $(FDC14_A)/fdc.def --out $(FDC14_FAILS)/plan.tcl \
+	    --report $(FDC14_FAILS)/plan.rpt > $(FDC14_FAILS)/plan.log 2>&1
+	grep "no pair of shared nets gives release 1.1's next state" $(FDC14_FAILS)/plan.log
+
+fdc14-stage-fails: $(FDC14_A)/fdc.odb
+	mkdir -p $(FDC14_FAILS)/stage
+	! FLOW_INPUT_DB=$(FDC14_A)/fdc.odb ECO_PLAN=$(FDC14_A)/plan.tcl ECO_TOOL_HOOKS=$(ECO_HOOKS) \
+	    ECO_OUTPUT_DB=$(FDC14_FAILS)/stage/fdc.odb ECO_OUTPUT_DIR=$(FDC14_FAILS)/stage \
+	    $(LAYOUT) eco/blank_ab/scripts/functional_eco.tcl > $(FDC14_FAILS)/stage.log 2>&1
+	grep -E 'eco: .* is on .*, the plan read ' $(FDC14_FAILS)/stage.log
+	test ! -f $(FDC14_FAILS)/stage/fdc.odb
+
+# Both revisions: the cell count's, the planner's and the stage's failing
+# cases, the reference's proof, and each revision's scripts
 .PHONY: fdc14-scripts signoff-fdc14
 fdc14-scripts:
-	status=0; for script in eco-count-fails fdc14-reference-equivalence fdc14-scripts-a fdc14-scripts-b; do \
+	status=0; for script in eco-count-fails fdc14-plan-fails fdc14-stage-fails fdc14-reference-equivalence fdc14-scripts-a fdc14-scripts-b; do \
 	    $(MAKE) --no-print-directory -j1 $$script || { echo "$$script failed"; status=1; }; \
 	done; exit $$status
 
@@ -252,10 +271,16 @@ signoff-fdc14:
 	test "$$(cat build/signoff/fdc_1_4.status)" = 0
 	test "$$(cat build/signoff/fdc_eco_1_4.status)" = 0
 
-# The edited nets and the cells that the edit changed, over the cells around them
+# The touched nets and the cells that the edit changed, over the cells
+# around them; the edited cells are those of the stage's edit report that
+# stand in the layout
 .PHONY: fdc14-picture-a fdc14-picture-b
-fdc14-picture-%: eco/blank/scripts/edit_picture.tcl
-	FLOW_DEF=build/$(if $(filter a,$*),fdc_1_4,fdc_eco_1_4)/eco/fdc.def FLOW_NETS=build/$(if $(filter a,$*),fdc_1_4,fdc_eco_1_4)/eco/rerouted_nets.txt \
-	    FLOW_PICTURE=build/$(if $(filter a,$*),fdc_1_4,fdc_eco_1_4)/eco/edit.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit eco/blank/scripts/edit_picture.tcl \
-	    > build/$(if $(filter a,$*),fdc_1_4,fdc_eco_1_4)/eco/picture.log 2>&1 || { tail -20 build/$(if $(filter a,$*),fdc_1_4,fdc_eco_1_4)/eco/picture.log; exit 1; }
-	grep '^picture:' build/$(if $(filter a,$*),fdc_1_4,fdc_eco_1_4)/eco/picture.log
+fdc14-picture-a: FDC14_PICTURE_DIR = $(FDC14_A)
+fdc14-picture-b: FDC14_PICTURE_DIR = $(FDC14_B)
+fdc14-picture-a fdc14-picture-b: eco/blank_ab/scripts/edit_picture.tcl
+	awk '/^cell /{table=1; next} table && NF && $$3 != "removed" {gsub(/\\/, "", $$1); print $$1}' $(FDC14_PICTURE_DIR)/edit.rpt \
+	    | grep -v 'active_ceiling' > $(FDC14_PICTURE_DIR)/edited_cells.txt
+	FLOW_DEF=$(FDC14_PICTURE_DIR)/fdc.def FLOW_NETS=$(FDC14_PICTURE_DIR)/rerouted_nets.txt FLOW_CELLS=$(FDC14_PICTURE_DIR)/edited_cells.txt \
+	    FLOW_PICTURE=$(FDC14_PICTURE_DIR)/edit.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit eco/blank_ab/scripts/edit_picture.tcl \
+	    > $(FDC14_PICTURE_DIR)/picture.log 2>&1 || { tail -20 $(FDC14_PICTURE_DIR)/picture.log; exit 1; }
+	grep '^picture:' $(FDC14_PICTURE_DIR)/picture.log
