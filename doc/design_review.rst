@@ -280,3 +280,45 @@ blank case after the ceiling cases.
      - serious
      - The equivalence reference is the grade's synthesized netlist with only the changed registers' input cones taken from the patched RTL's synthesis, and the project's equivalence checker proves it equal to the patched RTL. Sign-off's rtl check and that checker also compare the edited netlist with the patched RTL.
      - run record of release 1.3: the reference is equivalent to the patched RTL (project's checker); sign-off's ``equiv`` of release 1.2's unedited database against it differs in exactly the eight ``u_cfg.active_ceiling`` next states (``make blank-equiv-unedited``), and of the edited database passes; the same kind of reference decides every point for release 1.1's two configurations
+
+Release 1.4
+-----------
+
+Release 1.4's plan (specification, Release 1.4) was read against release
+1.3's edit, release 1.1's databases and sign-off configurations, and the
+grade's design file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - The plan let the router move other nets for the edited ones. In release 1.3's first trials it moved a Metal2 wire of a ``pix_clk`` leaf net and ignored dont touch. Sign-off's ``clock_tree`` item compares cells, places and sinks, not wires, so a moved leaf wire passes it, while release 1.1's skew (0.485 ns) has 15 ps left of the 0.5 ns budget.
+     - serious
+     - The edited nets are routed with every other wire fixed, a resized cell goes where no other net's wire crosses it rather than moving a neighbour's wire, and release 1.3's wiring check runs against release 1.1's DEF, so that any clock or supply wire outside the edit fails. The edited nets keep their wires while the router runs, since a long net routed anew took tracks beside clock wires. Insertion and skew are stated per revision and corner.
+     - wiring check on both edited layouts (only the edit's nets differ) and its failing case with one clock wire moved; the clock check beside release 1.1's figures (run record of release 1.4)
+   * - C2
+     - Release 1.3's design file is the grade's: ``pix_clk`` 6.25 ns, the grade's constraints, RTL in the grade's build. Taken for release 1.4, the bench workload runs at 6.25 ns and prints 640 Mpixel/s, and the power check, which needs the busiest clock within 1% of the constraints' period, fails against 7.142 ns.
+     - moderate
+     - Release 1.4 has a design file of its own at 7.142 ns with both defines and the base's constraints, and its patched RTL and synthesis in a build folder outside the grade's (``build/fdc_1_4``).
+     - bench throughput 560 Mpixel/s at 7.142 ns and the power check passing on both revisions
+   * - C3
+     - A configuration that named only ``fdc.limits.toml`` would have sign-off feed each rail over its whole TopMetal1 pins, so the IR figure would come from a more generous feed than every earlier release's and would not compare.
+     - minor
+     - Both configurations include ``signoff/fdc_power.toml``, as release 1.1's do.
+     - IR drop per rail beside release 1.1's
+   * - C4
+     - "Every shipped part blanks" named only release 1.1 as not carrying the fix. Releases 1.0 and 1.2 are released, rebuilt by ``make signoff``, and keep the old reset too.
+     - minor
+     - The README and the interface mark releases 1.0, 1.1 and 1.2 as not carrying the blank, and add release 1.4 to those that do.
+     - README and interface text
+   * - C5
+     - Release 1.1's databases are filled, so a new or wider cell has no free site while every cell keeps its place, and release 1.3's plan counted fill among the kept cells.
+     - minor
+     - Fill is taken out where a resized cell goes and the gaps are refilled; only logic cells keep their master and place.
+     - sign-off's frozen figures and DRC of both edited layouts

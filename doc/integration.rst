@@ -289,6 +289,45 @@ What changes for the top:
   for wire, and its insertion, skew and mean arrivals are unchanged, so the
   plain constraints give the same port budgets.
 
+Release 1.4
+-----------
+
+Release 1.4 is revisions A and B with the output blanked after a metrology
+reset, release 1.3's behaviour at 140 MHz (interface, Output ceiling and
+Resets). Each revision replaces its release 1.1 in the same top with nothing
+changed at the pins. Its views are committed under
+``handoff/release_1_4/revision_a`` and ``revision_b``, and ``make
+fdc14-handoff-a`` and ``fdc14-handoff-b`` write them with the plain
+constraints, the netlist, the database, the GDS, the pin-order file, the
+edit plan and the ECO script into ``build/fdc_1_4/eco/views`` and
+``build/fdc_eco_1_4/eco/views``.
+
+What changes for the top:
+
+- Pins and views. The outline, every pin shape, the pin order and the
+  supply pins are release 1.1's. Each abstract equals its release 1.1 one
+  but for the header line (``make fdc14-abstract-pins-a`` and ``-b``), and
+  the pin-order files are unchanged (``flow/pins/fdc.pins`` for A,
+  ``eco/pins/fdc.pins`` for B).
+- Behaviour. From a metrology reset, power-up included, every output pixel
+  is 0 until the first complete stripe set becomes active at a stripe start,
+  and that set lifts the blank with its own ceiling. A metrology unit that
+  sends a complete set before the first stripe sees no difference. A pixel
+  reset alone changes nothing here. Releases 1.0 and 1.1 of these revisions
+  do not blank.
+- Cells and masks. The edit is a functional ECO: in each revision three
+  ``sg13g2_nor2_1`` become ``sg13g2_o21ai_1`` at new places over fill, five
+  inverters are removed, and five more rewired; no cell is added and no flop
+  changes. So the base layers change at those eight cells and the refilled
+  gaps, and the 39 touched signal nets change Metal1 to Metal5 and Via1 to
+  Via4. TopMetal1, TopVia2 and TopMetal2 are release 1.1's, and no supply
+  wire changes.
+- Clock and timing. The clock tree is release 1.1's, cell for cell and wire
+  for wire. The touched nets kept their routes but near the edit, so the
+  coupling to clock wires changes by 3 fF at most, and insertion and skew
+  are release 1.1's (run record of release 1.4). The plain constraints give
+  the same port budgets.
+
 Routing over the block
 ----------------------
 

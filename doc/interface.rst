@@ -6,14 +6,16 @@ configuration registers, cycle by cycle where it matters. The testbench and the
 reference model are written from it. It is written for ``LANES`` = 4, the
 value that is built.
 
-It describes releases 1.1 to 1.3. Release 1.1 adds the output ceiling and
+It describes releases 1.1 to 1.4. Release 1.1 adds the output ceiling and
 its CEILING packet to release 1.0. In release 1.0 the packet type 0x06 is an
 unknown type, every output pixel is clamped to 255, and the ceiling registers
 do not exist. Release 1.2 is the 160 MHz grade of release 1.1 and behaves as
-release 1.1 does. Release 1.3 blanks the output after a metrology reset until
-a complete stripe set becomes active (see Output ceiling and Resets). Where
-the releases differ, the text names them, and everything else is the same in
-all of them.
+release 1.1 does. Release 1.3 (the 160 MHz grade) and release 1.4 (revisions
+A and B at 140 MHz) blank the output after a metrology reset until a complete
+stripe set becomes active (see Output ceiling and Resets), and behave alike.
+Releases 1.0, 1.1 and 1.2 do not blank: after a metrology reset they go on
+with the reset set. Where the releases differ, the text names them, and
+everything else is the same in all of them.
 
 Ports
 -----
@@ -167,7 +169,7 @@ the stripe before it is completed no later than that start. So every beat
 between its completion and the output register is of one stripe, and the
 ceiling register holds that stripe's ceiling.
 
-In release 1.3 a metrology reset sets the active ceiling to 0, and the
+In releases 1.3 and 1.4 a metrology reset sets the active ceiling to 0, and the
 pending ceiling to 255 as before. From the reset until a complete stripe set
 becomes active at a stripe start, every output pixel is 0. The first complete
 set lifts the blank with its own ceiling, which is 255 where no CEILING packet
@@ -175,7 +177,8 @@ was sent after the reset. The lift follows the rule above: the last beats of
 the blanked stripe leave as 0 after the set has swapped in, and every beat of
 the new stripe takes the new ceiling. Beats completed near the reset itself
 are covered in Resets. In releases 1.1 and 1.2 the active ceiling is 255
-after a metrology reset, and the output goes on unclamped with the reset set.
+after a metrology reset, and the output goes on unclamped with the reset set,
+as it does in release 1.0, which has no ceiling.
 
 Output timing and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,14 +321,15 @@ CEILING packet of length 0, or ended by ``met_tlast`` on its   no command; the p
 header
 CEILING packet longer than its header or than one word         word 0 is used, the rest are discarded
 CEILING while the pending set is complete                      waits at the head of the FIFO until the next stripe start, like FOCAL
-stripe start after a metrology reset, with no complete set     release 1.3: every pixel of the stripe is 0. Releases 1.1 and 1.2: the
-since the reset                                                stripe uses the reset set (class 0, kernel address 0, ceiling 255)
-metrology reset in mid-stripe                                  release 1.3: every beat completed at or after the edge at which the reset
+stripe start after a metrology reset, with no complete set     releases 1.3 and 1.4: every pixel of the stripe is 0. Releases 1.1, 1.2: the
+since the reset                                                stripe uses the reset set (class 0, kernel address 0, ceiling 255), as in
+                                                               release 1.0
+metrology reset in mid-stripe                                  releases 1.3 and 1.4: every beat completed at or after the edge at which the reset
                                                                reaches the pixel side is 0, and the six beats before it leave with their
                                                                own set or as 0 (see Resets)
-metrology reset in the cycle of a stripe start                 release 1.3: every pixel of the new stripe is 0, whether its set swapped
+metrology reset in the cycle of a stripe start                 releases 1.3 and 1.4: every pixel of the new stripe is 0, whether its set swapped
                                                                in before the reset acted or not
-first stripe start with a complete set after a metrology       release 1.3: the blank lifts with the set's ceiling, 255 where no CEILING
+first stripe start with a complete set after a metrology       releases 1.3 and 1.4: the blank lifts with the set's ceiling, 255 where no CEILING
 reset                                                          was sent; the blanked stripe's last beats still leave as 0
 pixel reset while the output is blank                          the blank stays, and a complete pending set still waits for the next
                                                                stripe start
@@ -350,7 +354,7 @@ active focal             16      0                                          swap
 active scale             16      0                                          swap
 active row step          16      0                                          swap
 active kernel bank       2       0                                          swap
-active ceiling           8       255 (releases 1.1, 1.2), 0 (release 1.3)   swap
+active ceiling           8       255 (releases 1.1, 1.2), 0 (1.3, 1.4)      swap
 active height bank       1       0                                          swap (toggles); tiles go to the other bank
 =======================  ======  =========================================  ===========================================================
 
@@ -397,7 +401,7 @@ class and their ceiling are chosen separately: a beat completed in the 9
 cycles before the reset reaches the pixel side can leave with its old set's
 kernel word and a ceiling of 255.
 
-In release 1.3 every output beat completed at the edge at which the reset
+In releases 1.3 and 1.4 every output beat completed at the edge at which the reset
 reaches the pixel side, or later, leaves with every pixel 0, until a complete
 set becomes active at a stripe start. A beat completed at one of the six edges
 before it leaves either with its own set, that is its own kernel word, class
@@ -411,7 +415,7 @@ A reset must be held low for at least 8 cycles of its own clock, with both
 clocks running: 57 ns for ``pix_rst_n`` and 128 ns for ``met_rst_n``. That
 covers the synchronizer in each clock, which takes 3 cycles, and the deepest
 pipeline to clear, which needs one edge once the reset acts. At power-up both
-resets are held together, so in release 1.3 the output is blank from power-up
+resets are held together, so in releases 1.3 and 1.4 the output is blank from power-up
 until the first complete set becomes active. A pixel reset alone neither
 blanks the output nor lifts the blank.
 

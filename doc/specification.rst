@@ -778,3 +778,69 @@ routed.
 
 After the edit 222 spare gates and all 23 spare flops are free. The 16
 inverters that fed the data terms keep their inputs and drive nothing.
+
+Release 1.4
+-----------
+
+Release 1.4 brings release 1.3's blank to revisions A and B, the 140 MHz
+parts that the formatter and the top are built around. Its RTL is release
+1.3's exactly, release 1.1's with the active ceiling reset to 0, so the
+behaviour and the cases are those of section Release 1.3, at 140 MHz: pixel
+latency 522 cycles, the packet format of release 1.1 and the interface's
+window near a reset. The bench runs its blank and ceiling cases and its
+workload from release 1.4's own design file at 7.142 ns, and the patched RTL
+is synthesized with the base's settings and constraints in a build folder of
+its own, apart from the grade's.
+
+Which parts blank after a metrology reset:
+
+============================  =====================================================
+Part                          Blank after a metrology reset
+============================  =====================================================
+revisions A and B             from release 1.4; releases 1.0 and 1.1 do not
+160 MHz grade                 from release 1.3; release 1.2 does not
+============================  =====================================================
+
+Functional edit
+~~~~~~~~~~~~~~~
+
+Revisions A and B have no spare cells, so each is edited from its own
+release 1.1 routed database (revision B is not remade from A). Release
+1.1's ceiling cells came from that release's own functional ECO, so the
+eight next-state cones are read from the database. In both revisions five
+bits take their next state from an ``sg13g2_a22oi_1`` whose data terms come
+through inverters of the pending and active bits, and three from an
+``sg13g2_a21oi_1`` whose hold term is an ``sg13g2_nor2_1`` of the active bit
+and ``not hold``. Release 1.1's next state is ``not run or (swap ? pending
+: active)``, with ``run`` the pixel side's view of the metrology reset
+(high when not in reset) and ``swap`` the stripe-start swap; release 1.4's
+is ``run and (swap ? pending : active)``.
+
+* For the five and-or-invert bits the edit needs no new cell: the gate takes
+  its data terms from the registers ahead of the inverters, which makes it
+  give the inverse of the new next state, and one of the two inverters moves
+  between the gate and the D pin. The other is left with no load and is
+  removed.
+* For the three other bits the ``sg13g2_nor2_1`` becomes an
+  ``sg13g2_o21ai_1`` of ``not hold``, the active bit and a buffered copy of
+  ``run``, which is 1 in reset and the inverted active bit when holding, so
+  the ``sg13g2_a21oi_1`` gives 0 in reset. The wider cell goes to the
+  nearest place over fill under which no wire of another net runs, and the
+  fill there is taken out.
+
+That is eight changed cells a revision: three resized, five removed, none
+added, and no flop, so no clock leaf, sink or scan chain changes. Every
+other logic cell keeps its master and place; fill is taken out where a
+resized cell goes and the gaps are refilled. The edited nets are routed with
+every other wire fixed, and keep their own wires, which the router changes
+only near the edit. Routed anew from nothing, the long nets of the active and
+pending bits took tracks beside clock wires and added up to 30 fF of
+coupling to a leaf net of ``pix_clk`` (run record of release 1.4).
+The wiring check of release 1.3 compares each edited layout with its
+release 1.1 DEF.
+
+Timing is the base's at 7.142 ns, revision B at its ECO budgets. The
+next-state paths start at the reset synchronizer, the stripe controller and
+the pending ceiling, with more than 1.9 ns of setup slack at the slow
+corner, so no repair runs. The run record of release 1.4 gives the figures
+of both revisions before and after the edit.
