@@ -24,7 +24,8 @@ include eco/blank_ab/blank_ab.mk
 signoff:
 	$(MAKE) --no-print-directory signoff-run signoff-eco-run signoff-ceiling-run-a signoff-ceiling-run-b grade-blank-signoff-run
 	$(MAKE) --no-print-directory signoff-fdc14-run-a signoff-fdc14-run-b
-	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts ceiling-scripts-a ceiling-scripts-b grade-scripts blank-scripts fdc14-scripts
+	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts ceiling-scripts-a ceiling-scripts-b grade-scripts blank-scripts fdc14-scripts; \
+	    scripts=$$?; echo "own scripts: make exit $$scripts"; test $$scripts = 0 || status=1; \
 	for name in fdc fdc_eco fdc_1_1 fdc_eco_1_1 fdc_160 fdc_160_1_3 fdc_1_4 fdc_eco_1_4; do \
 	    echo "$$name: sign-off exit $$(cat build/signoff/$$name.status)"; test "$$(cat build/signoff/$$name.status)" = 0 || status=1; \
 	done; exit $${status:-0}

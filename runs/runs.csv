@@ -55,3 +55,8 @@ blank-t3,2026-12-26,after 6e8ac9b,eco,0.304,0.000,0.063,,1,1474567,every other w
 blank-final,2026-12-26,c04fc3a,signoff,0.330,0.000,0.099,,0,1474567,spare inverters only with every other wire fixed; exactly the 52 edited nets changed; SIGNOFF PASS (31 passed) with --record
 release-fdc_160_1_3,2026-12-26,27bb049,signoff,0.330,0.000,0.099,,0,,signoff run --release of fdc_160_1_3 in the project's folder: SIGNOFF PASS (32 passed)
 release-1.3-clone,2026-12-26,27bb049,signoff,0.330,0.000,0.099,,0,,make -j4 signoff on a fresh clone: all six configurations SIGNOFF PASS (fdc_1_1 and fdc_eco_1_1 against the equivalence reference); every own script passes; make exit 0 in 116 minutes
+fdc14-t1,2026-12-26,before 1b53e33,eco,,,,,3,,release 1.4 revision A: resized cells at the nearest place over fill and the touched nets routed anew; 3 Metal2 shorts with fixed wires across the moved cells' pins; the stage failed
+fdc14-t2,2026-12-26,before 1b53e33,eco,0.564,0.000,0.041,,0,1459868,revision B: places under no other net's wire and the touched nets routed anew; route clean but long nets beside the pix_clk trunk (+41 fF coupling on one leaf net); flow's setup at slow 0.637 to 0.564 ns
+fdc14-t3,2026-12-26,before 1b53e33,eco,0.564,0.000,0.041,,0,1459868,revision B: the same with every clock net at 2 and 3 times the spacing during the route; no change
+fdc14-final-a,2026-12-26,1b53e33,signoff,0.646,0.000,0.067,,0,1459932,revision A: touched nets keep their wires; 5 removed 3 resized; frozen 0 changes; SIGNOFF PASS (31 passed) with --record
+fdc14-final-b,2026-12-26,1b53e33,signoff,0.612,0.000,0.067,,0,1459868,revision B: the same edit; frozen 0 changes; SIGNOFF PASS (31 passed) with --record

@@ -56,6 +56,21 @@ fdc_1_1,setup_slack_ns,0.650639
 fdc_1_1,synth_cells,29801
 fdc_1_1,timed_endpoints,18144
 fdc_1_1,wire_length_um,2.51976e+06
+fdc_1_4,bench_mpixel_per_s,560.07
+fdc_1_4,cell_area_um2,589635
+fdc_1_4,core_area_um2,2.56441e+06
+fdc_1_4,die_area_um2,2.63633e+06
+fdc_1_4,eco_cell_share,0.000292974
+fdc_1_4,excepted_endpoints,632
+fdc_1_4,exceptions,15
+fdc_1_4,hold_slack_ns,0.067475
+fdc_1_4,max_delays_ns,7
+fdc_1_4,period_ns,7.142
+fdc_1_4,power_mw,78.2207
+fdc_1_4,setup_slack_ns,0.645654
+fdc_1_4,synth_cells,30225
+fdc_1_4,timed_endpoints,18144
+fdc_1_4,wire_length_um,2.52001e+06
 fdc_eco,bench_mpixel_per_s,560.07
 fdc_eco,cell_area_um2,584721
 fdc_eco,core_area_um2,2.56441e+06
@@ -86,3 +101,18 @@ fdc_eco_1_1,setup_slack_ns,0.618224
 fdc_eco_1_1,synth_cells,29801
 fdc_eco_1_1,timed_endpoints,18144
 fdc_eco_1_1,wire_length_um,2.54398e+06
+fdc_eco_1_4,bench_mpixel_per_s,560.07
+fdc_eco_1_4,cell_area_um2,589571
+fdc_eco_1_4,core_area_um2,2.56441e+06
+fdc_eco_1_4,die_area_um2,2.63633e+06
+fdc_eco_1_4,eco_cell_share,0.000293029
+fdc_eco_1_4,excepted_endpoints,632
+fdc_eco_1_4,exceptions,15
+fdc_eco_1_4,hold_slack_ns,0.067476
+fdc_eco_1_4,max_delays_ns,7
+fdc_eco_1_4,period_ns,7.142
+fdc_eco_1_4,power_mw,78.3624
+fdc_eco_1_4,setup_slack_ns,0.612061
+fdc_eco_1_4,synth_cells,30225
+fdc_eco_1_4,timed_endpoints,18144
+fdc_eco_1_4,wire_length_um,2.54424e+06

@@ -15,7 +15,9 @@ functional ECO on their release 1.0 databases. Release 1.2 adds a 160 MHz
 grade of revision B (640 Mpixel/s), laid out anew from release 1.1's RTL in
 revision B's outline, pins and pin order. Release 1.3 blanks the output of
 the grade after a metrology reset until a complete stripe set is active, by
-a metal-only ECO of its release 1.2 database on its spare cells.
+a metal-only ECO of its release 1.2 database on its spare cells. Release 1.4
+brings the same blank to revisions A and B by a functional ECO of each
+revision's release 1.1 database.
 
 ![Routed layout of fdc, revision A](runs/closure-layout.png)
 
@@ -125,8 +127,8 @@ specification section Release 1.3). The RTL change is a patch over release
 1.1's (`eco/blank/`), and the 160 MHz grade gets it by a metal-only ECO of
 its release 1.2 routed database: rewiring and eight spare inverters, no cell
 added, removed, resized or moved (run record `runs/blank.rst`). Only the
-grade carries the fix, from release 1.3 on. Revisions A and B of release
-1.1 have no spare cells and do not carry it. Figures of the whole sign-off
+grade carries the fix in release 1.3. Revisions A and B have no spare cells
+and get it by a functional ECO in release 1.4 (below). Figures of the whole sign-off
 run of `signoff/fdc_160_1_3.toml` with `--record` on the edited layout of
 commit c04fc3a, and of the project's own scripts on it:
 
@@ -146,6 +148,46 @@ commit c04fc3a, and of the project's own scripts on it:
 | Coverage of the patched RTL | 99% lines, 98% branches | 99.34%, 98.86% |
 | Power (workload), static IR drop | none, 2% | 87.4 mW (87.5), 0.08% |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed; own scripts pass; `--release` at 27bb049 SIGNOFF PASS, 32 passed; release clone of 27bb049 SIGNOFF PASS, 31 passed |
+
+## Release 1.4
+
+Release 1.4 is release 1.3's RTL in revisions A and B: a metrology reset,
+power-up included, blanks the output until a complete stripe set becomes
+active (`doc/interface.rst`, Output ceiling and Resets; specification
+section Release 1.4). Each revision gets it by a functional ECO of its own
+release 1.1 routed database (`eco/blank_ab/`, run record
+`runs/blank_ab.rst`): in each, five inverters are removed and five more
+rewired, and three `sg13g2_nor2_1` become `sg13g2_o21ai_1` at new places
+over fill; no cell is added and no flop changes. Figures of the whole
+sign-off runs of `signoff/fdc_1_4.toml` and `signoff/fdc_eco_1_4.toml` with
+`--record` on the edited layouts of commit 1b53e33's stage, and of the
+project's own scripts on them:
+
+| Target | Specification | Revision A (release 1.1) | Revision B (release 1.1) |
+|---|---|---|---|
+| Setup, func, slow / typ / fast | slack 0 or more at 7.142 ns | +0.646 / +1.902 / +2.346 ns (+0.651 / +1.902 / +2.346) | +0.612 / +1.906 / +2.348 ns (+0.618 / +1.906 / +2.348) |
+| Setup, shift, slow / typ / fast | slack 0 or more | +2.606 / +4.376 / +5.340 ns (+2.619 / +4.383 / +5.344) | +2.590 / +4.366 / +5.335 ns (+2.596 / +4.370 / +5.337) |
+| Hold, both modes, slow / typ / fast | slack 0 or more | +0.210 / +0.125 / +0.067 ns (unchanged) | +0.209 / +0.124 / +0.067 ns (unchanged) |
+| Worst path through the edit | slack 0 or more | setup +1.962 ns, hold +0.292 ns | setup +1.946 ns, hold +0.295 ns (flow's timing on extracted wires) |
+| pix_clk insertion, skew, slow / fast | 3.0 ns, 0.6 ns (0.5 ns budget) | 1.873 / 0.772 ns, 0.485 / 0.172 ns (unchanged) | 1.875 / 0.774 ns, 0.484 / 0.173 ns (1.875 / 0.774, 0.485 / 0.173) |
+| Changed cells against release 1.1 | at most 4% | 8 of 37,541 (0.02%): 5 removed, 3 resized; sign-off's share 0.029% | 8 of 37,534 (0.02%); 0.029% |
+| Changed cells against release 1.0's revision A | reported | 374 (1.01%): ceiling and blank | 408 (1.10%): pin ECO, ceiling and blank |
+| Frozen against release 1.1 | ports, clock tree, pins, pin order, outline | 0 changes each, no `except`; 39 nets rerouted | the same |
+| Wiring against release 1.1's DEF | only the edit's nets | 39 nets, Metal1 to Metal5 and Via1 to Via4; 0 special nets | the same |
+| Equivalence | proved | sign-off's `equiv` against the reference PASS, and of the unedited database fails on exactly the 8 changed next states; the project's equivalence checker proves the reference and the edited netlist equal to the patched RTL with registers free from a reset | the same |
+| Abstract and pins | release 1.1's | identical but for the header line | identical but for the header line |
+| Pixel latency, throughput | 522 cycles, 560 Mpixel/s | 522 cycles, 560.07 Mpixel/s at 7.142 ns | the same |
+| Coverage of the patched RTL | 99% lines, 98% branches | 99.34%, 98.86% | the same RTL |
+| Power (workload), static IR drop | none, 2% | 78.2 mW, 0.072% (78.2 mW, 0.072%) | 78.4 mW, 0.073% (78.4 mW, 0.073%) |
+| Floorplan check | every item | fails `chain_balance` (pixel chains 504 to 514 flops, bound 2), as release 1.1's layout does; release 1.4 changes no chain | the same |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed |
+
+Which parts blank after a metrology reset:
+
+| Part | Blanks from | Does not blank |
+|---|---|---|
+| Revisions A and B (140 MHz) | release 1.4 | releases 1.0 and 1.1 |
+| 160 MHz grade of revision B | release 1.3 | release 1.2 |
 
 ## Releases
 
@@ -175,11 +217,15 @@ signoff-blank`; `make signoff` builds all four.
 Releases 1.0, 1.2 and 1.3 are **signed off**, and release 1.1's
 equivalence item is closed by the new reference, with SIGNOFF PASS for both
 of its configurations in the release clone of 27bb049; the Releases table
-gives each release's clean-clone verdicts. Release 1.0 is the base database of
-the ECOs, and release 1.2 the start of release 1.3's metal-only edit. The
-pin ECO of revision B changes 38 of 37,177 standard cells (0.10%) against
-the 4% allowance, the ceiling's functional ECO 379 and 375 (1.02% and
-1.01%), and release 1.3's edit none.
+gives each release's clean-clone verdicts. Release 1.4 gives SIGNOFF PASS
+for both revisions on whole runs of its edited layouts (run record
+`runs/blank_ab.rst`); its release commit and clean-clone verdicts are in the
+Releases table once run. Release 1.0 is the base database of the ECOs,
+release 1.1 the start of release 1.4's functional edit, and release 1.2 the
+start of release 1.3's metal-only edit. The pin ECO of revision B changes 38
+of 37,177 standard cells (0.10%) against the 4% allowance, the ceiling's
+functional ECO 379 and 375 (1.02% and 1.01%), release 1.3's edit none, and
+release 1.4's edit 8 in each revision (0.02%).
 
 Closed:
 - Specification (`doc/specification.rst`, `doc/interface.rst`), the design
@@ -201,14 +247,16 @@ Closed:
   wire capacitance (`runs/closure.rst`).
 - Revision B by a scripted ECO on the routed base (`eco/`, `runs/eco.rst`),
   release 1.1 of both revisions by a scripted functional ECO
-  (`eco/ceiling/`, `runs/ceiling.rst`), and release 1.3 by a scripted
-  metal-only ECO of the grade (`eco/blank/`, `runs/blank.rst`), each with
-  its own sign-off configuration.
+  (`eco/ceiling/`, `runs/ceiling.rst`), release 1.3 by a scripted
+  metal-only ECO of the grade (`eco/blank/`, `runs/blank.rst`), and release
+  1.4 of both revisions by a scripted functional ECO that reads the
+  next-state logic from each database (`eco/blank_ab/`,
+  `runs/blank_ab.rst`), each with its own sign-off configuration.
 - Equivalence references for the functional changes: the netlist that each
   layout was made from, with only the changed registers' cones from the
   patched RTL's synthesis (`eco/blank/equivalence.mk`), proved equal to the
   patched RTL by the project's equivalence checker. Sign-off's equiv decides
-  every point against them for releases 1.1 and 1.3.
+  every point against them for releases 1.1, 1.3 and 1.4.
 - Hand-off of every revision and release: database, GDS, abstract, Liberty
   at both corners (each corner written in a session of its own), netlist,
   SPEF at both corners, plain SDC per mode and corner, pin-order file. The
@@ -224,8 +272,10 @@ Closed:
   release 1.3 with every active ceiling bit held known), pixel latency, the
   plain SDC check, the floorplan targets (on the grade and release 1.3 with
   the spares in use counted apart), on release 1.1 the cell count and the
-  patch check, and on release 1.3 the wiring check against release 1.2,
-  each seen failing once on a bad input. Sign-off takes the spare cells with
+  patch check, on release 1.3 the wiring check against release 1.2, and on
+  release 1.4 the cell count, the wiring check against release 1.1, the
+  edit planner and the stage's plan check, each seen failing once on a bad
+  input. Sign-off takes the spare cells with
   no entry of their own, and the project's floorplan check and scan trace
   count them.
 
@@ -250,6 +300,13 @@ Open, weak or not run (`signoff/pending` holds the first two):
   of the ceiling's and the blank's own (`tb/README.rst`).
 - Density and metal fill were not checked on the block; they belong to the
   top (`doc/integration.rst`).
+- The floorplan check fails its `chain_balance` item on both revisions of
+  release 1.4 and, run for this release, on release 1.1's layouts too: the
+  ceiling's ECO stitched its 24 flops into the nearest pixel chains, which
+  now hold 504 to 514 flops against the flow's bound of 2 apart. Release 1.4
+  changes no chain; rebalancing would change the chains that release 1.1's
+  test patterns use. `make fdc14-scripts`, and so `make signoff`, exit 1
+  on this listed miss.
 
 ## Layout of the repository
 
@@ -259,11 +316,11 @@ Open, weak or not run (`signoff/pending` holds the first two):
 | `tb/` | reference model and self-checking top-level testbench |
 | `tests/` | scan-shift simulation of the netlist, four-state reset simulation, inputs for the project's own checks |
 | `flow/` | constraints by mode, the layout flow (one Tcl script per stage), pin order, the project's own checks |
-| `eco/` | revision B: its pin order, constraints, ECO script and cell count; `eco/ceiling/` release 1.1: the RTL patch, its design file, the functional ECO and its checks; `eco/blank/` release 1.3: the RTL patch, its design file and mutants, the metal-only ECO, the equivalence references and the wiring check |
+| `eco/` | revision B: its pin order, constraints, ECO script and cell count; `eco/ceiling/` release 1.1: the RTL patch, its design file, the functional ECO and its checks; `eco/blank/` release 1.3: the RTL patch, its design file and mutants, the metal-only ECO, the equivalence references and the wiring check; `eco/blank_ab/` release 1.4: its design file, the edit planner and the functional ECO of both revisions |
 | `grade_160/` | the 160 MHz grade: its settings by stage, constraints at 6.25 ns, design file and make rules |
-| `handoff/` | the committed abstracts and timing models of both revisions, under `release_1_1/` those of release 1.1, under `grade_160/` the grade's, and under `release_1_3/` release 1.3's |
+| `handoff/` | the committed abstracts and timing models of both revisions, under `release_1_1/` those of release 1.1, under `grade_160/` the grade's, under `release_1_3/` release 1.3's, and under `release_1_4/` release 1.4's of both revisions |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, and which tool runs each step |
-| `signoff/` | sign-off configurations of both revisions, of releases 1.1 and 1.3 and of the grade, the specification's locked limits, open items |
+| `signoff/` | sign-off configurations of both revisions, of releases 1.1, 1.3 and 1.4 and of the grade, the specification's locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records of the runs that decided something |
 
@@ -285,14 +342,14 @@ which fails on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply, proves the placed netlist equal to
 the RTL, runs sign-off's early checks on the placed design, and holds it to
 the floorplan and scan targets. It then runs release 1.3's bench on its
-patched RTL, the 160 MHz grade's bench at 6.25 ns, its flow through
+patched RTL, release 1.4's bench at 7.142 ns on the same RTL, the 160 MHz grade's bench at 6.25 ns, its flow through
 detailed placement with its floorplan check (and that check's failing case)
 and sign-off's early checks on it.
 
-`make signoff` rebuilds both revisions of releases 1.0 and 1.1, the 160 MHz
-grade and release 1.3 from a clean checkout, the ECOs included, runs the
-whole sign-off of each of the six configurations and the project's own
+`make signoff` rebuilds both revisions of releases 1.0, 1.1 and 1.4, the
+160 MHz grade and release 1.3 from a clean checkout, the ECOs included, runs
+the whole sign-off of each of the eight configurations and the project's own
 scripts on each, and fails if any of them fails; `make signoff-release-1.0`,
-`make signoff-ceiling`, `make signoff-grade` and `make signoff-blank` do one
-release each. Build results
+`make signoff-ceiling`, `make signoff-grade`, `make signoff-blank` and `make
+signoff-fdc14` do one release each. Build results
 go to `build/`.
