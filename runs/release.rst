@@ -5,6 +5,86 @@ A release names the commit of its clean-clone run. Each run below was made
 from a fresh clone of that commit with an empty build folder, on the tree
 as it stood, with the records of ``runs/signoff.csv`` committed before it.
 
+Release 1.4 at commit 6be4b47
+-----------------------------
+
+Commit 6be4b47 holds release 1.4's record rows in ``runs/signoff.csv``
+(from the ``--record`` runs on the edited layouts of 1b53e33's stage) with
+the run record and the README. At 6be4b47, in the project's folder,
+``signoff run --release`` gave, for each revision::
+
+    PASS  equiv        6 of 6 items passed, 157 s
+    PASS  frozen       5 of 5 items passed, 233 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fdc_1_4: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS fdc_eco_1_4: 32 passed; not applicable: levels, faults
+
+A fresh clone of 6be4b47 with an empty build folder then ran ``make -j4
+signoff SIGNOFF_FLAGS="-j 3"``: every layout of the five releases from its
+RTL, the ECOs, the grade, release 1.3's metal-only edit and release 1.4's
+functional edits of both revisions, the equivalence references, the whole
+sign-off of the eight configurations and then every own script. It
+ended::
+
+    SIGNOFF PASS fdc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS fdc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_1_1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_160_1_3: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_eco_1_1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_eco_1_4: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_1_4: 31 passed; not applicable: lock, levels, faults
+    fdc14-floorplan-check-a failed
+    fdc14-floorplan-check-b failed
+    own scripts: make exit 2
+    fdc: sign-off exit 0
+    ...
+    fdc_1_4: sign-off exit 0
+    fdc_eco_1_4: sign-off exit 0
+    make exit 2
+
+It took 173 minutes. Every sign-off run passed, and every own script
+passed but release 1.4's floorplan check, which fails its ``chain_balance``
+item on both revisions (``pixel chains differ by 10 flops at most``), the
+miss listed in the README and the run record of release 1.4: the chains are
+release 1.1's, which the ceiling's ECO left 504 to 514 flops long. The
+rest: the clock check at each mode and corner of the eight layouts (release
+1.4: ``pix_clk`` insertion 1.873 and 1.875 ns, skew 0.485 and 0.484 ns at
+the slow corner), the plain SDC check (``Verdict: PASS`` eight times), scan
+shift through all eight chains (``scan: PASS`` eight times), the four-state
+reset (``reset: PASS`` on the RTL and the eight routed netlists, releases
+1.3 and 1.4 with every active ceiling bit known, and their failing cases),
+the latency of 522 cycles on the eight benches, the floorplan targets of
+revision A, the grade and release 1.3, the cell counts of releases 1.1 and
+1.4 (release 1.4: 8 of 37,541 and 8 of 37,534) and the count's failing case,
+the wiring checks of releases 1.3 and 1.4 (only the edit's 52 and 39 nets
+differ) and their failing cases, release 1.4's planner and stage refusing
+their bad inputs, and the equivalence checker on release 1.1's edited
+netlists, release 1.3's reference and edited netlist, and release 1.4's
+reference and both edited netlists (equivalent on all seven, release 1.4's
+with registers free). Sign-off's equiv of release 1.2's and of both
+revisions' release 1.1 unedited databases against the references of
+releases 1.3 and 1.4 failed, as they must, on exactly the eight
+``u_cfg.active_ceiling`` next states. The final DEFs of release 1.0's
+revision A, release 1.1's revisions and release 1.4's revisions in the
+clone are byte for byte those of the project's build, and the committed
+views of release 1.4 equal the clone's.
+
+======================  ====================  ===============  ==============  ============
+Configuration           Verdict               Setup slack      Hold slack      Power
+======================  ====================  ===============  ==============  ============
+``fdc`` (1.0, A)        PASS                  +0.713 ns        +0.067 ns       77.8 mW
+``fdc_eco`` (1.0, B)    PASS                  +0.711 ns        +0.067 ns       78.0 mW
+``fdc_1_1`` (1.1, A)    PASS                  +0.651 ns        +0.068 ns       78.2 mW
+``fdc_eco_1_1`` (1.1,   PASS                  +0.618 ns        +0.067 ns       78.4 mW
+B)
+``fdc_160`` (1.2)       PASS                  +0.330 ns        +0.099 ns       87.5 mW
+``fdc_160_1_3`` (1.3)   PASS                  +0.330 ns        +0.099 ns       87.4 mW
+``fdc_1_4`` (1.4, A)    PASS, and --release   +0.646 ns        +0.067 ns       78.2 mW
+``fdc_eco_1_4`` (1.4,   PASS, and --release   +0.612 ns        +0.067 ns       78.4 mW
+B)
+======================  ====================  ===============  ==============  ============
+
 Release 1.3 at commit 27bb049
 -----------------------------
 

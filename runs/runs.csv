@@ -60,3 +60,6 @@ fdc14-t2,2026-12-26,before 1b53e33,eco,0.564,0.000,0.041,,0,1459868,revision B: 
 fdc14-t3,2026-12-26,before 1b53e33,eco,0.564,0.000,0.041,,0,1459868,revision B: the same with every clock net at 2 and 3 times the spacing during the route; no change
 fdc14-final-a,2026-12-26,1b53e33,signoff,0.646,0.000,0.067,,0,1459932,revision A: touched nets keep their wires; 5 removed 3 resized; frozen 0 changes; SIGNOFF PASS (31 passed) with --record
 fdc14-final-b,2026-12-26,1b53e33,signoff,0.612,0.000,0.067,,0,1459868,revision B: the same edit; frozen 0 changes; SIGNOFF PASS (31 passed) with --record
+release-fdc_1_4,2026-12-26,6be4b47,signoff,0.646,0.000,0.067,,0,,signoff run --release of fdc_1_4 in the project's folder: SIGNOFF PASS (32 passed)
+release-fdc_eco_1_4,2026-12-26,6be4b47,signoff,0.612,0.000,0.067,,0,,signoff run --release of fdc_eco_1_4 in the project's folder: SIGNOFF PASS (32 passed)
+release-1.4-clone,2026-12-26,6be4b47,signoff,0.646,0.000,0.067,,0,,make -j4 signoff on a fresh clone: all eight configurations SIGNOFF PASS; every own script passes but release 1.4's floorplan chain_balance (listed); make exit 2 in 173 minutes

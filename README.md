@@ -200,6 +200,7 @@ it with an empty build folder (`runs/release.rst`):
 | 1.1, revisions A and B | 3123958 | SIGNOFF OPEN for `fdc_1_1` and `fdc_eco_1_1` (30 passed, equivalence open); every own script passes, the equivalence checker proves both equal. In the clone of 27bb049, with the reference, SIGNOFF PASS for both (31 passed) |
 | 1.2, the 160 MHz grade | 37b63a7 | SIGNOFF PASS for `fdc_160` (31 passed), and with `--release` at 37b63a7 (32 passed); every own script passes; releases 1.0 and 1.1 as above in the same clone |
 | 1.3, the grade with the blank | 27bb049 | SIGNOFF PASS for `fdc_160_1_3` (31 passed), and with `--release` at 27bb049 (32 passed); every own script passes; in the same clone SIGNOFF PASS for `fdc`, `fdc_eco`, `fdc_1_1`, `fdc_eco_1_1` and `fdc_160` |
+| 1.4, revisions A and B with the blank | 6be4b47 | SIGNOFF PASS for `fdc_1_4` and `fdc_eco_1_4` (31 passed each), and with `--release` at 6be4b47 (32 passed each); every own script passes but the floorplan check's `chain_balance` on both (listed, inherited from release 1.1), so `make exit 2`; in the same clone SIGNOFF PASS for the six other configurations |
 
 Release 1.0 was first released at 64ba777 and re-issued at 005d54a; the
 clone of 3123958 replaces both, with the same records, databases, abstracts
@@ -207,20 +208,22 @@ and timing models. The clone of 37b63a7 (114 minutes, `make exit 0`) built
 the first three releases again and gave the same verdicts for 1.0 and 1.1.
 The clone of 27bb049 (116 minutes, `make exit 0`) built all four; its
 layouts are byte for byte those of the project's build, and release 1.1's
-configurations now pass whole against the equivalence reference. Releases
-1.0 to 1.3 stay buildable at the head of main by `make
-signoff-release-1.0`, `make signoff-ceiling`, `make signoff-grade` and `make
-signoff-blank`; `make signoff` builds all four.
+configurations now pass whole against the equivalence reference. The clone
+of 6be4b47 (173 minutes) built all five with the same verdicts for 1.0 to
+1.3; its layouts of releases 1.0, 1.1 and 1.4 are byte for byte the
+project's. Releases 1.0 to 1.4 stay buildable at the head of main by `make
+signoff-release-1.0`, `make signoff-ceiling`, `make signoff-grade`, `make
+signoff-blank` and `make signoff-fdc14`; `make signoff` builds all five.
 
 ## Status
 
-Releases 1.0, 1.2 and 1.3 are **signed off**, and release 1.1's
+Releases 1.0, 1.2, 1.3 and 1.4 are **signed off**, and release 1.1's
 equivalence item is closed by the new reference, with SIGNOFF PASS for both
 of its configurations in the release clone of 27bb049; the Releases table
-gives each release's clean-clone verdicts. Release 1.4 gives SIGNOFF PASS
-for both revisions on whole runs of its edited layouts (run record
-`runs/blank_ab.rst`); its release commit and clean-clone verdicts are in the
-Releases table once run. Release 1.0 is the base database of the ECOs,
+gives each release's clean-clone verdicts. Release 1.4's release commit is
+6be4b47 for both revisions (run record `runs/blank_ab.rst`, release run
+`runs/release.rst`), with the floorplan check's `chain_balance` item listed
+as a miss below. Release 1.0 is the base database of the ECOs,
 release 1.1 the start of release 1.4's functional edit, and release 1.2 the
 start of release 1.3's metal-only edit. The pin ECO of revision B changes 38
 of 37,177 standard cells (0.10%) against the 4% allowance, the ceiling's
