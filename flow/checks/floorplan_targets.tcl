@@ -314,6 +314,7 @@ foreach inst [$block getInsts] {
 set chained 0
 set spares_chained 0
 set on_chains {}
+set next_on_chain {}
 set counts {}
 for {set index 0} {$index < 8} {incr index} {
     set expected [expr {$index < $pixel_chains ? "pix_clk" : "met_clk"}]
@@ -321,6 +322,7 @@ for {set index 0} {$index < 8} {incr index} {
     set clocks {}
     set length 0
     set ends 0
+    set previous ""
     while {$net ne "NULL"} {
         set pin [next_scan_pin $net]
         if {$pin eq "NULL"} {
@@ -328,6 +330,8 @@ for {set index 0} {$index < 8} {incr index} {
             break
         }
         set inst [$pin getInst]
+        if {$previous ne ""} { dict set next_on_chain $previous [$inst getName] }
+        set previous [$inst getName]
         set clock [clock_port [[$inst findITerm CLK] getNet]]
         if {$clock ni $clocks} { lappend clocks $clock }
         incr length
@@ -349,6 +353,46 @@ foreach inst [$block getInsts] {
 verdict chained_flops [expr {$chained == $flops && ![llength $loose]}] \
     "$chained of $flops scan flops in the chains[expr {[llength $loose] ? ", [llength $loose] on none, such as [lindex [lsort $loose] 0]" : ""}]"
 puts [format "%-5s %-22s %s" INFO spares "$spares_line, $spares_chained of the flops on a chain"]
+# Synchronizers: each scan flop named meta is directly ahead, on its chain,
+# of the one flop whose D its Q reaches (directly or through the few gates of
+# a synchronous clear), so that its Q drives no other scan wire
+proc fed_flops {inst} {
+    set fed {}
+    set pending [list [list [[$inst findITerm Q] getNet] 0]]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net depth
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[$load findITerm CLK] ne "NULL"} {
+                if {[[$iterm getMTerm] getName] eq "D" && [$load getName] ni $fed} { lappend fed [$load getName] }
+                continue
+            }
+            if {$depth >= 3} continue
+            foreach output [$load getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                if {[dict exists $seen [[$output getNet] getName]]} continue
+                dict set seen [[$output getNet] getName] 1
+                lappend pending [list [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $fed
+}
+set pairs 0
+set split_pairs {}
+foreach inst [$block getInsts] {
+    if {![string match *meta* [$inst getName]] || [[$inst getMaster] findMTerm SCD] eq "NULL" || [is_spare $inst]} continue
+    incr pairs
+    set fed [fed_flops $inst]
+    set next [expr {[dict exists $next_on_chain [$inst getName]] ? [dict get $next_on_chain [$inst getName]] : ""}]
+    if {[llength $fed] != 1 || $next ne [lindex $fed 0]} { lappend split_pairs "[$inst getName] (next [expr {$next eq "" ? "none" : $next}])" }
+}
+verdict synchronizer_pairs [expr {$pairs > 0 && ![llength $split_pairs]}] \
+    [expr {[llength $split_pairs] ? "[llength $split_pairs] of $pairs meta flops not directly ahead of the flop they feed: [lindex [lsort $split_pairs] 0]" : "each of $pairs meta flops directly ahead of the flop it feeds"}]
 set pixel_counts [lrange $counts 0 [expr {$pixel_chains - 1}]]
 set spread [expr {[tcl::mathfunc::max {*}$pixel_counts] - [tcl::mathfunc::min {*}$pixel_counts]}]
 verdict chain_balance [expr {$spread <= 2}] "pixel chains differ by $spread flops at most"

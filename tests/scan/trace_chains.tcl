@@ -319,6 +319,24 @@ foreach chain $chains {
     incr index
 }
 close $listing
+
+# The chain file of a hand-off: each chain's scan ports, clock, length and
+# flops from scan_in to scan_out, as this trace found them
+set chain_file [open [file join $output_dir fdc.chains] w]
+puts $chain_file "# Scan chains of fdc, written by tests/scan/trace_chains.tcl from [file tail $netlist]:"
+puts $chain_file "# each chain from scan_in to scan_out, one flop per line with its position (1 is"
+puts $chain_file "# next to scan_in) and whether the data reaches it inverted"
+set index 0
+foreach chain $chains {
+    lassign $chain members parity clock
+    puts $chain_file "chain $index scan_in\[$index\] scan_out\[$index\] clock $clock flops [llength $members] inverting $parity"
+    set position 0
+    foreach member $members {
+        puts $chain_file "  [incr position] [lindex $member 0] [lindex $member 1]"
+    }
+    incr index
+}
+close $chain_file
 foreach hold $holds {
     lassign $hold chain position parity name
     puts "scan: $name is flop $position of chain $chain"
