@@ -14,19 +14,23 @@ include eco/ceiling/bench.mk
 include eco/blank/equivalence.mk
 include eco/blank/bench.mk
 include eco/blank_ab/blank_ab.mk
+include eco/restitch/restitch.mk
 
 .PHONY: ci bench function function-ceiling signoff signoff-early-check
 
-# Releases 1.0 to 1.4: both revisions of releases 1.0, 1.1 and 1.4, the
+# Releases 1.0 to 1.5: both revisions of releases 1.0, 1.1 and 1.5, the
 # 160 MHz grade and its release 1.3: the flow, the ECOs, sign-off and the
-# project's own scripts. Release 1.4's edits start from release 1.1's
-# databases, so they follow the first make.
+# project's own scripts. Release 1.5 starts from release 1.4's databases,
+# which start from release 1.1's, so its runs follow the first make; it
+# supersedes release 1.4, whose sign-off and scripts run by make
+# signoff-fdc14. fdc15-scripts keeps what release 1.5 rests on: release
+# 1.4's reference proof and the cell count's failing case.
 signoff:
 	$(MAKE) --no-print-directory signoff-run signoff-eco-run signoff-ceiling-run-a signoff-ceiling-run-b grade-blank-signoff-run
-	$(MAKE) --no-print-directory signoff-fdc14-run-a signoff-fdc14-run-b
-	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts ceiling-scripts-a ceiling-scripts-b grade-scripts blank-scripts fdc14-scripts; \
+	$(MAKE) --no-print-directory signoff-fdc15-run-a signoff-fdc15-run-b
+	$(MAKE) --no-print-directory -k signoff-scripts signoff-eco-scripts ceiling-scripts-a ceiling-scripts-b grade-scripts blank-scripts fdc15-scripts; \
 	    scripts=$$?; echo "own scripts: make exit $$scripts"; test $$scripts = 0 || status=1; \
-	for name in fdc fdc_eco fdc_1_1 fdc_eco_1_1 fdc_160 fdc_160_1_3 fdc_1_4 fdc_eco_1_4; do \
+	for name in fdc fdc_eco fdc_1_1 fdc_eco_1_1 fdc_160 fdc_160_1_3 fdc_1_5 fdc_eco_1_5; do \
 	    echo "$$name: sign-off exit $$(cat build/signoff/$$name.status)"; test "$$(cat build/signoff/$$name.status)" = 0 || status=1; \
 	done; exit $${status:-0}
 

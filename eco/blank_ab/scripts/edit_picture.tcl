@@ -46,4 +46,6 @@ set margin [expr {30 * $dbu}]
 set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($dbu)}] \
     [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($dbu)}] [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
 puts "picture: area $area um"
-save_image -area $area -resolution 0.5 $::env(FLOW_PICTURE)
+# FLOW_PICTURE_RESOLUTION (um per pixel, default 0.5) for a wide area
+set resolution [expr {[info exists ::env(FLOW_PICTURE_RESOLUTION)] ? $::env(FLOW_PICTURE_RESOLUTION) : 0.5}]
+save_image -area $area -resolution $resolution $::env(FLOW_PICTURE)
