@@ -322,3 +322,44 @@ grade's design file.
      - minor
      - Fill is taken out where a resized cell goes and the gaps are refilled; only logic cells keep their master and place.
      - sign-off's frozen figures and DRC of both edited layouts
+
+Release 1.5
+-----------
+
+Release 1.5's plan (specification, Release 1.5) was read against release
+1.4's layouts, chains, make targets and run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - The plan justified the release by test depth. Chain 7 (``met_clk``) holds 649 flops and the pixel chains 3,555 in all, so the depth is 649 cycles before (pixel chains up to 514) and after (507 or 508). Balancing saves no shift cycle.
+     - serious
+     - The specification says that the depth stays 649 cycles and that the release restores the flow's stitch target on the layouts that ship. The base's allocation (seven and one, where six and two give 589) is left to a later layout and listed as a weakness.
+     - chain lengths before and after, with the depth of each, in the run record of release 1.5
+   * - D2
+     - Dropping release 1.4 from ``make signoff`` also dropped the reference proof that release 1.5's ``equiv`` rests on, the equivalence checker's runs, the cell count's failing case and the grade's second-placement clock check.
+     - serious
+     - Every proof and failing case that a configuration in scope rests on stays in scope: ``make fdc15-scripts`` runs the cell count's failing case and release 1.4's reference proof, and each revision's scripts run the equivalence checker on release 1.5's netlist; the grade's scripts keep its second-placement clock check.
+     - the fresh-clone ``make signoff`` log, which lists each of them
+   * - D3
+     - The stitch keeps each synchronizer's first stage directly ahead of its second (chain 4 starts at ``u_pix_reset_sync.meta``). A move that takes the second stage away or puts a flop between them makes the first stage's ``Q`` drive another wire, and neither the trace, the chain counts, the shift simulation nor the crossing check sees it.
+     - moderate
+     - The planner moves a pair as one unit and never puts a unit between its stages, the stage checks every pair before and after the edit, and the floorplan check asserts for every ``meta`` flop that its next flop on the chain is the flop that it feeds.
+     - floorplan check's ``synchronizer_pairs`` on every layout, and its failing case (a flop put between the pixel reset synchronizer's stages)
+   * - D4
+     - A chain file written by a query of its own that followed ``Q`` to ``SCD`` on the direct net only would cut short or misorder any chain with a hold delay cell, and no planned check would read the file.
+     - moderate
+     - The chain file is written by the scan trace of the hand-off netlist, through buffers, delay cells and inverter pairs, and the scan shift simulation of that netlist compares its own trace with the file.
+     - scan shift simulation of both hand-off netlists and the comparison with the chain file
+   * - D5
+     - "Insertion and skew stay release 1.4's" was reasoned, not measured. Release 1.4's second trial showed new wires beside a fixed leaf adding 41 fF and 28 ps to a launch clock, with 15 ps of the 0.5 ns skew budget left.
+     - moderate
+     - The clock check runs on both edited layouts with the 0.5 ns budget as its skew limit, and a move set over it fails the stage; the coupling added to every clock net is reported. A first plan took 7 ps of the 15: the planner now keeps new links off the leaves of the latest sinks.
+     - clock check on both edited layouts beside release 1.4's figures, and the coupling report (run record of release 1.5)

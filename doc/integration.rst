@@ -328,6 +328,43 @@ What changes for the top:
   are release 1.1's (run record of release 1.4). The plain constraints give
   the same port budgets.
 
+Release 1.5
+-----------
+
+Release 1.5 is revisions A and B of release 1.4 with the seven pixel scan
+chains re-stitched to 507 or 508 flops each (specification, Release 1.5).
+Each revision replaces its release 1.4 in the same top:
+
+- Pins and function. Nothing changes at the pins: ports, positions, layers,
+  pin order and abstract are release 1.4's (the abstract differs in its
+  header line only). The function is release 1.4's, blank included.
+- Scan. The chains keep their ports (``scan_in[i]`` to ``scan_out[i]``) and
+  clocks, and chain 7 (``met_clk``) keeps its 649 flops in their order. The
+  pixel chains 0 to 6 now hold 507, 508, 508, 508, 508, 508 and 508 flops
+  (504, 504, 505, 506, 510, 512 and 514 in releases 1.1 to 1.4), in a new
+  order: 31 flops moved between chains. The shift depth stays 649 cycles,
+  set by chain 7. Test patterns are generated from the chain file of the
+  hand-off, ``fdc.chains``: one line per chain with its ports, clock, length
+  and whether it inverts, then its flops in order from ``scan_in``, written
+  by the scan trace of the hand-off netlist that the scan shift simulation
+  ran through all eight chains. Patterns of releases 1.1 to 1.4 do not
+  apply to release 1.5.
+- Cells and masks. No cell is added, removed, resized or moved, so the base
+  layers are release 1.4's. The changed scan nets (93 in each revision)
+  change Metal1 to Metal5 and Via1 to Via4; no supply or clock wire
+  changes, and TopMetal1 and above are release 1.4's.
+- Clock and timing. The clock tree is release 1.4's, cell for cell and wire
+  for wire; the new links add coupling to some clock nets (5 fF at most,
+  run record of release 1.5), and ``pix_clk`` insertion and skew at the
+  slow corner stay release 1.4's. The plain constraints give the same port
+  budgets.
+
+Its views are committed under ``handoff/release_1_5/revision_a`` and
+``revision_b``, and ``make fdc15-handoff-a`` and ``fdc15-handoff-b`` write
+them with the plain constraints, the netlist, the database, the GDS, the
+pin-order file, the chain file, the plan report and the ECO script into
+``build/fdc_1_5/eco/views`` and ``build/fdc_eco_1_5/eco/views``.
+
 Routing over the block
 ----------------------
 

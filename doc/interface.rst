@@ -6,7 +6,7 @@ configuration registers, cycle by cycle where it matters. The testbench and the
 reference model are written from it. It is written for ``LANES`` = 4, the
 value that is built.
 
-It describes releases 1.1 to 1.4. Release 1.1 adds the output ceiling and
+It describes releases 1.1 to 1.5. Release 1.1 adds the output ceiling and
 its CEILING packet to release 1.0. In release 1.0 the packet type 0x06 is an
 unknown type, every output pixel is clamped to 255, and the ceiling registers
 do not exist. Release 1.2 is the 160 MHz grade of release 1.1 and behaves as
@@ -14,7 +14,9 @@ release 1.1 does. Release 1.3 (the 160 MHz grade) and release 1.4 (revisions
 A and B at 140 MHz) blank the output after a metrology reset until a complete
 stripe set becomes active (see Output ceiling and Resets), and behave alike.
 Releases 1.0, 1.1 and 1.2 do not blank: after a metrology reset they go on
-with the reset set. Where the releases differ, the text names them, and
+with the reset set. Release 1.5 is release 1.4 with its pixel scan chains
+re-stitched: its ports and its function are release 1.4's, and wherever the
+text names release 1.4 it holds for release 1.5 too. Where the releases differ, the text names them, and
 everything else is the same in all of them.
 
 Ports
@@ -427,4 +429,7 @@ metrology reset included, is bypassed, so the reset pins act directly and the
 tester holds them high while it shifts. ``scan_en`` high shifts the chains:
 ``scan_in[i]`` feeds chain ``i`` and chain ``i`` ends at ``scan_out[i]``.
 Chains 0 to 6 are clocked by ``pix_clk`` and chain 7 by ``met_clk``. In
-functional mode both inputs are 0 and ``scan_out`` is not specified.
+functional mode both inputs are 0 and ``scan_out`` is not specified. The
+order and length of each chain are a layout's, not the interface's: each
+hand-off of release 1.5 gives them in its chain file, and chain 7 (649
+flops) sets the shift depth in every release.

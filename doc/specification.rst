@@ -844,3 +844,88 @@ next-state paths start at the reset synchronizer, the stripe controller and
 the pending ceiling, with more than 1.9 ns of setup slack at the slow
 corner, so no repair runs. The run record of release 1.4 gives the figures
 of both revisions before and after the edit.
+
+Release 1.5
+-----------
+
+Release 1.5 re-stitches the seven ``pix_clk`` scan chains of revisions A and
+B so that they end within 2 flops of each other again, the flow's own
+stitch target, with no change of function. Release 1.1's functional ECO
+joined each of its 24 new flops to the nearest pixel chain, so from release
+1.1 to release 1.4 the pixel chains held 504, 504, 505, 506, 510, 512 and
+514 flops (3,555 in all) and the floorplan check failed its
+``chain_balance`` item on those layouts. Release 1.4's RTL, patched RTL,
+design file, bench, coverage and mutants stay exactly; only the scan data
+connections change.
+
+Test depth. Chain 7 (``met_clk``) holds 649 flops and sets the shift cycles
+of every pattern: the depth is 649 cycles before this release (pixel chains
+up to 514) and after it (507 or 508). Balancing saves no shift cycle. What
+the release restores is the flow's stitch target on the layouts that ship,
+with equal pixel chains for the top's pattern generation, which release
+1.4's changed next-state logic makes run anew in any case. The base's
+allocation of seven pixel chains and one metrology chain (six and two would
+give a depth of 589) is a matter for a later layout, since it re-stitches
+every chain; it is listed as a weakness.
+
+The chains after the re-stitch:
+
+* pixel chains 0 to 6 hold 507, 508, 508, 508, 508, 508 and 508 flops;
+  chain 7 keeps its 649 flops and their order;
+* every scan flop is on exactly one chain of its own clock, the scan ports
+  and their order are unchanged, and the chain ends (the flops on the scan
+  ports) stay;
+* scan data goes from a flop's ``Q`` to the next flop's ``SCD``, as the
+  flow stitches;
+* each synchronizer's first stage (a flop named ``meta``) stays directly
+  ahead of the flop that it feeds, so that its ``Q`` drives no other scan
+  wire. Eleven such pairs stand on the chains: the three reset
+  synchronizers and the eight bits of the command FIFO's two pointer
+  synchronizers.
+
+Re-stitch
+~~~~~~~~~
+
+Each revision is edited from its own release 1.4 routed database (revision B
+is not remade from A) by one scripted stage, the same for both. It reads the
+chains from the database by query, from each ``scan_in`` port through each
+flop's ``Q`` to the next flop's ``SCD``, through the buffers, delay cells
+and inverter pairs of the flow's repair. A move takes a unit (one flop, or a
+synchronizer pair as one) out of its chain, joining the flop before it to
+the flop after it, and puts it between two neighbouring flops of another
+pixel chain. Each changed net keeps its functional loads and its count of
+``SCD`` loads. A unit moves only where both of its links are direct (no
+repair cell between the flops), a chain's first and last flops never move,
+and a link between a pair's two stages never takes a unit.
+
+The planner moves flops from chains over 508 to chains under 507, then
+under 508, one at a time, each along the path of fewest moves between
+neighbouring chains and then of the shortest new links. Two chains are
+neighbours where a move between them makes no new link longer than 100 um,
+about the 90th percentile of the flow's own links in the pixel chains. The
+flow stitched the chains by position from west to east, so the surplus of
+the eastern chains 4 to 6 passes the middle chains on its way to the
+western chains 0 to 2: more flops move than the 12 of the surplus, each
+over a short link. A new link may not pass the clock leaf of a ``pix_clk``
+sink that arrives within 30 ps of the latest sink at the slow corner, since
+a new wire beside such a leaf widens the skew, of which release 1.4 leaves
+15 ps of the 0.5 ns budget. A planner that cannot bring the pixel chains
+within the bound says so and fails.
+
+The changed nets are routed with every other wire fixed, keeping their own
+wires, as in releases 1.3 and 1.4, and release 1.3's wiring check compares
+each edited layout with its release 1.4 DEF. A new link that missed hold in
+``shift`` would need a delay cell over fill; the stage fails instead, since
+it places none, and no link of either revision needed one. No cell is
+added, removed, resized or moved.
+
+Timing is the base's at 7.142 ns, revision B at its ECO budgets, with each
+new link's setup and hold slack in ``shift`` at both corners reported. The
+clock check runs on both edited layouts with the 0.5 ns budget as its skew
+limit, and the coupling that the new links add to every clock net is
+reported; a move set that takes skew over 0.5 ns at either corner fails the
+stage. The run record of release 1.5 gives the moves and the figures.
+
+Rule from here on: a later ECO that adds a flop to a pixel chain keeps the
+pixel chains within 2 flops of each other and never lengthens the longest
+chain, and its floorplan check (``chain_balance``) says so.
