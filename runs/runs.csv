@@ -63,3 +63,6 @@ fdc14-final-b,2026-12-26,1b53e33,signoff,0.612,0.000,0.067,,0,1459868,revision B
 release-fdc_1_4,2026-12-26,6be4b47,signoff,0.646,0.000,0.067,,0,,signoff run --release of fdc_1_4 in the project's folder: SIGNOFF PASS (32 passed)
 release-fdc_eco_1_4,2026-12-26,6be4b47,signoff,0.612,0.000,0.067,,0,,signoff run --release of fdc_eco_1_4 in the project's folder: SIGNOFF PASS (32 passed)
 release-1.4-clone,2026-12-26,6be4b47,signoff,0.646,0.000,0.067,,0,,make -j4 signoff on a fresh clone: all eight configurations SIGNOFF PASS; every own script passes but release 1.4's floorplan chain_balance (listed); make exit 2 in 173 minutes
+fdc15-t1,2026-12-26,before bf03201,eco,0.667,0.000,0.042,,0,1459932,release 1.5 revision A and B: 25 moves with links of at most 100 um and no clock guard; route clean; pix_clk skew 0.485 to 0.492 ns (A) and 0.484 to 0.491 (B) from a bridge past the latest sink's leaf (+4.9 fF); flow's timing
+fdc15-final-a,2026-12-26,bf03201,signoff,0.646,0.000,0.066,,0,1459932,revision A: 31 moves with the guard of the latest pix_clk leaves; pixel chains 507 or 508; 0 cells changed; frozen 0 changes; 93 nets; SIGNOFF PASS (31 passed) with --record
+fdc15-final-b,2026-12-26,bf03201,signoff,0.613,0.000,0.067,,0,1459868,revision B: the same moves; pixel chains 507 or 508; 0 cells changed; frozen 0 changes; 93 nets; SIGNOFF PASS (31 passed) with --record

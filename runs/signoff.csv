@@ -71,6 +71,21 @@ fdc_1_4,setup_slack_ns,0.645654
 fdc_1_4,synth_cells,30225
 fdc_1_4,timed_endpoints,18144
 fdc_1_4,wire_length_um,2.52001e+06
+fdc_1_5,bench_mpixel_per_s,560.07
+fdc_1_5,cell_area_um2,589635
+fdc_1_5,core_area_um2,2.56441e+06
+fdc_1_5,die_area_um2,2.63633e+06
+fdc_1_5,eco_cell_share,0
+fdc_1_5,excepted_endpoints,632
+fdc_1_5,exceptions,15
+fdc_1_5,hold_slack_ns,0.066349
+fdc_1_5,max_delays_ns,7
+fdc_1_5,period_ns,7.142
+fdc_1_5,power_mw,78.2264
+fdc_1_5,setup_slack_ns,0.646146
+fdc_1_5,synth_cells,30225
+fdc_1_5,timed_endpoints,18144
+fdc_1_5,wire_length_um,2.51887e+06
 fdc_eco,bench_mpixel_per_s,560.07
 fdc_eco,cell_area_um2,584721
 fdc_eco,core_area_um2,2.56441e+06
@@ -116,3 +131,18 @@ fdc_eco_1_4,setup_slack_ns,0.612061
 fdc_eco_1_4,synth_cells,30225
 fdc_eco_1_4,timed_endpoints,18144
 fdc_eco_1_4,wire_length_um,2.54424e+06
+fdc_eco_1_5,bench_mpixel_per_s,560.07
+fdc_eco_1_5,cell_area_um2,589571
+fdc_eco_1_5,core_area_um2,2.56441e+06
+fdc_eco_1_5,die_area_um2,2.63633e+06
+fdc_eco_1_5,eco_cell_share,0
+fdc_eco_1_5,excepted_endpoints,632
+fdc_eco_1_5,exceptions,15
+fdc_eco_1_5,hold_slack_ns,0.067385
+fdc_eco_1_5,max_delays_ns,7
+fdc_eco_1_5,period_ns,7.142
+fdc_eco_1_5,power_mw,78.3681
+fdc_eco_1_5,setup_slack_ns,0.612507
+fdc_eco_1_5,synth_cells,30225
+fdc_eco_1_5,timed_endpoints,18144
+fdc_eco_1_5,wire_length_um,2.5431e+06
