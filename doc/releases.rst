@@ -543,7 +543,10 @@ built it with an empty build folder (run record of the releases):
      - 6be4b47
      - SIGNOFF PASS for ``fdc_1_4`` and ``fdc_eco_1_4`` (31 passed each), and with ``--release`` at 6be4b47 (32 passed each); every own script passes but the floorplan check's ``chain_balance`` on both (listed, inherited from release 1.1), so ``make exit 2``; in the same clone SIGNOFF PASS for the six other configurations
 
-Release 1.5's release runs and clean clone follow its release commit.
+Release 1.5's release commit is 0befaf3: ``--release`` SIGNOFF PASS for
+``fdc_1_5`` and ``fdc_eco_1_5`` (32 passed each); its clean clone had not
+finished at landing, with the grade's two configurations failed on a
+routing check time-out under load (run record of the releases).
 
 Release 1.0 was first released at 64ba777 and re-issued at 005d54a; the
 clone of 3123958 replaces both, with the same records, databases, abstracts
@@ -584,7 +587,9 @@ What the releases closed
   metal-only ECO of the grade (``eco/blank/``, run record of release 1.3), and release
   1.4 of both revisions by a scripted functional ECO that reads the
   next-state logic from each database (``eco/blank_ab/``,
-  run record of release 1.4), each with its own sign-off configuration.
+  run record of release 1.4), and release 1.5 of both revisions by a
+  scripted re-stitch of the pixel scan chains (``eco/restitch/``, run record
+  of release 1.5), each with its own sign-off configuration.
 - Equivalence references for the functional changes: the netlist that each
   layout was made from, with only the changed registers' cones from the
   patched RTL's synthesis (``eco/blank/``), proved equal to the
@@ -607,7 +612,10 @@ What the releases closed
   the spares in use counted apart), on release 1.1 the cell count and the
   patch check, on release 1.3 the wiring check against release 1.2, and on
   release 1.4 the cell count, the wiring check against release 1.1, the
-  edit planner and the stage's plan check, each seen failing once on a bad
-  input. Sign-off takes the spare cells with
+  edit planner and the stage's plan check, and on release 1.5 the cell
+  count, the wiring check against release 1.4, the planner's bound and the
+  floorplan check's synchronizer pairs, each seen failing once on a bad
+  input (the clock check with the 0.5 ns budget rests on the clock check's
+  own failing case; the coupling report has none). Sign-off takes the spare cells with
   no entry of their own, and the project's floorplan check and scan trace
   count them.

@@ -5,6 +5,68 @@ A release names the commit of its clean-clone run. Each run below was made
 from a fresh clone of that commit with an empty build folder, on the tree
 as it stood, with the records of ``runs/signoff.csv`` committed before it.
 
+Release 1.5 at commit 0befaf3
+-----------------------------
+
+Commit 0befaf3 holds release 1.5's record rows in ``runs/signoff.csv``
+(from the ``--record`` runs on the re-stitched layouts of bf03201's stage)
+with the run record and the README. At 0befaf3, in the project's folder,
+``signoff run --release`` gave, for each revision (3 threads each, both
+beside the clean clone below)::
+
+    PASS  frozen       5 of 5 items passed, 407 s
+    PASS  equiv        6 of 6 items passed, 607 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fdc_1_5: 32 passed; not applicable: levels, faults
+    PASS  equiv        6 of 6 items passed, 264 s
+    PASS  frozen       5 of 5 items passed, 377 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fdc_eco_1_5: 32 passed; not applicable: levels, faults
+
+A fresh clone of 0befaf3 with an empty build folder then ran ``make -j4
+signoff SIGNOFF_FLAGS="-j 3"`` from 13:14. For its first 75 minutes the
+two ``--release`` runs above (6 threads) ran beside it, and for 28 minutes
+of those a landing check (``.ci/run`` on another clean clone of 0befaf3,
+which passed, exit 0 in 1671 s), so the machine carried more threads than
+it has cores. It gave, by the time of this record (17:15, the session's
+limit for landing)::
+
+    SIGNOFF PASS fdc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS fdc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_1_1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF FAIL fdc_160 (not signed off): 30 passed; failed: routing; not applicable: lock, levels, faults
+    SIGNOFF FAIL fdc_160_1_3 (not signed off): 30 passed; failed: routing; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_eco_1_1: 31 passed; not applicable: lock, levels, faults
+
+The two failures of the grade are time-outs, not findings: sign-off's
+routing check ran the layout tool on tile 37 of each grade layout, and it
+had not finished after 30 minutes (``openroad had not finished after 30
+minutes``), under the load above. A check that can't finish fails, so both
+stand as failures of this clone. The clone's grade layouts are byte for
+byte the project's, whose whole runs passed (and those of the clones of
+27bb049 and 6be4b47), and the routing check alone, run again in the clone's
+folder with the machine lighter (``signoff run signoff/fdc_160.toml --only
+routing``, and the same for ``fdc_160_1_3``), passed both::
+
+    PASS  routing      6 of 6 items passed, 218 s
+    PASS  routing      6 of 6 items passed, 214 s
+
+The clone's layouts of releases 1.0, 1.1, 1.4 and 1.5 and of the grade and
+release 1.3 are byte for byte the project's DEFs, and its netlists and
+committed views of release 1.5 equal the project's. The clone's make was
+still running at this record: its sign-off runs of release 1.5
+(``fdc_1_5``, ``fdc_eco_1_5``) had passed every check that they had
+reported (design, size, structure, crossings, equiv, rtl, frozen,
+placement, rebuilt, routing, antenna, lvs, corners, parasitics, slack,
+clocks, electrical, sdc, constrained and exceptions on both; grid, power,
+coverage and bench on one so far), none had failed, and drc, mutants,
+gatesim and the rest were still running,
+and the own scripts of every configuration had not started, so the clone
+gives no ``make exit`` and no own-script verdict for this release. The own
+scripts of release 1.5 passed in the project's build of the same layouts
+(run record of release 1.5). The clone stays to be run again whole, on an
+idle machine, for release 1.5's clean-clone verdict.
+
 Release 1.4 at commit 6be4b47
 -----------------------------
 

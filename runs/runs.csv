@@ -66,3 +66,6 @@ release-1.4-clone,2026-12-26,6be4b47,signoff,0.646,0.000,0.067,,0,,make -j4 sign
 fdc15-t1,2026-12-26,before bf03201,eco,0.667,0.000,0.042,,0,1459932,release 1.5 revision A and B: 25 moves with links of at most 100 um and no clock guard; route clean; pix_clk skew 0.485 to 0.492 ns (A) and 0.484 to 0.491 (B) from a bridge past the latest sink's leaf (+4.9 fF); flow's timing
 fdc15-final-a,2026-12-26,bf03201,signoff,0.646,0.000,0.066,,0,1459932,revision A: 31 moves with the guard of the latest pix_clk leaves; pixel chains 507 or 508; 0 cells changed; frozen 0 changes; 93 nets; SIGNOFF PASS (31 passed) with --record
 fdc15-final-b,2026-12-26,bf03201,signoff,0.613,0.000,0.067,,0,1459868,revision B: the same moves; pixel chains 507 or 508; 0 cells changed; frozen 0 changes; 93 nets; SIGNOFF PASS (31 passed) with --record
+release-fdc_1_5,2026-12-26,0befaf3,signoff,0.646,0.000,0.066,,0,,signoff run --release of fdc_1_5 in the project's folder: SIGNOFF PASS (32 passed)
+release-fdc_eco_1_5,2026-12-26,0befaf3,signoff,0.613,0.000,0.067,,0,,signoff run --release of fdc_eco_1_5 in the project's folder: SIGNOFF PASS (32 passed)
+release-1.5-clone,2026-12-26,0befaf3,signoff,,,,,,,make -j4 signoff on a fresh clone beside the release runs and a landing check: fdc fdc_eco fdc_1_1 fdc_eco_1_1 SIGNOFF PASS; fdc_160 and fdc_160_1_3 FAIL on a routing check time-out (the check alone passes); not finished at landing

@@ -61,7 +61,7 @@ it with an empty build folder (Releases of fdc, section Clean clones):
 | 1.2 | 160 MHz grade | 37b63a7 | SIGNOFF PASS for `fdc_160` (31 passed), `--release` 32 passed; every own script passes |
 | 1.3 | grade, blank after a metrology reset | 27bb049 | SIGNOFF PASS for `fdc_160_1_3` (31 passed), `--release` 32 passed; every own script passes |
 | 1.4 | A and B, blank after a metrology reset | 6be4b47 | SIGNOFF PASS for `fdc_1_4` and `fdc_eco_1_4` (31 passed each), `--release` 32 each; own scripts pass but the floorplan check's `chain_balance` (make exit 2) |
-| 1.5 | A and B, balanced pixel scan chains | release commit (this record) | whole runs with `--record`: SIGNOFF PASS for `fdc_1_5` and `fdc_eco_1_5` (31 passed each), every own script passes; the release runs and the clean clone follow |
+| 1.5 | A and B, balanced pixel scan chains | 0befaf3 | `--release` at 0befaf3: SIGNOFF PASS for `fdc_1_5` and `fdc_eco_1_5` (32 passed each). The clean clone of 0befaf3 had not finished at landing: `fdc`, `fdc_eco`, `fdc_1_1`, `fdc_eco_1_1` SIGNOFF PASS; `fdc_160` and `fdc_160_1_3` FAIL on a routing check time-out under load (the check alone passes on the same layouts); release 1.5's runs passing so far, own scripts not reached. Open: a whole clone run |
 
 Releases 1.0 to 1.4 stay buildable at the head of main by their own targets
 (`make signoff-release-1.0`, `signoff-ceiling`, `signoff-grade`,
@@ -71,8 +71,8 @@ verdict, `chain_balance` miss included.
 ## Status
 
 The figures above come from commit bf03201's layouts of release 1.5 and
-commit c04fc3a's of release 1.3; release 1.5's records are committed with
-this README, and its release runs follow. Release 1.5 of revisions A and B: SIGNOFF PASS on
+commit c04fc3a's of release 1.3; release 1.5's records and release commit
+are 0befaf3 (release runs in the run record of the releases). Release 1.5 of revisions A and B: SIGNOFF PASS on
 the whole runs of `fdc_1_5` and `fdc_eco_1_5` (31 passed each), and every
 own script passes on both edited layouts, `chain_balance` and
 `synchronizer_pairs` of the floorplan check included.
@@ -82,6 +82,12 @@ scripts, though the floorplan check, which is not among them, fails
 `chain_balance` on its layouts. Release 1.4 passed sign-off, but its
 floorplan check fails `chain_balance`, so it is not called signed off; it
 is superseded by release 1.5 and kept buildable.
+
+Release 1.5 is not yet called released: its clean-clone `make signoff`
+(at 0befaf3) had not finished when this session had to land, and two grade
+configurations of that clone failed on a routing check time-out while the
+machine was overloaded by runs beside it (Releases table). A whole clone
+run on an idle machine is the open item of release 1.5.
 
 Open, weak or not run (`signoff/pending` holds each item that a make target
 fails on, with its figure):
@@ -104,7 +110,13 @@ fails on, with its figure):
   time along shortest paths without undoing earlier moves, so 31 moves is
   its figure, not a proven least number under its neighbour rule (the bare
   surplus is 12). Its guard of the latest clock sinks uses a box around
-  each leaf's cells, not the leaf's wires.
+  each leaf's cells, not the leaf's wires, and covers `pix_clk` only: the
+  coupling on `met_clk` leaves cost revision A 1 ps of its worst hold
+  (+0.0675 to +0.0663 ns). The planner never moves a chain end; where only
+  an end would balance, it fails rather than moving one.
+- Release 1.5's clock coupling script is a report with no failing case of
+  its own, and its skew budget check rests on the clock check's failing
+  case with tight limits.
 - The coupling figure of release 1.4's record (2.9 fF at most on a clock
   net) does not match release 1.5's coupling script run on release 1.4's
   own extractions (4.2 fF on `clknet_2_0__f__00627_`); the older figure's
