@@ -914,10 +914,15 @@ within the bound says so and fails.
 
 The changed nets are routed with every other wire fixed, keeping their own
 wires, as in releases 1.3 and 1.4, and release 1.3's wiring check compares
-each edited layout with its release 1.4 DEF. A new link that missed hold in
-``shift`` would need a delay cell over fill; the stage fails instead, since
-it places none, and no link of either revision needed one. No cell is
-added, removed, resized or moved.
+each edited layout with its release 1.4 DEF. A new link that misses hold in
+``shift`` gets a delay cell over fill: the fill under the nearest free
+stretch clear of other nets' Metal1 wiring is taken out, the delay cell
+drives the receiving ``SCD`` from the link's net, its nets are routed with
+every other wire fixed, the gaps are refilled, and a link still missing
+hold fails the stage. Nothing else is added, removed, resized or moved. At
+release 1.5's commit the stage placed no delay cell and failed on such a
+link instead; no link of either revision needed one, and the delay-cell
+step, added after that commit, leaves both layouts as they were.
 
 Timing is the base's at 7.142 ns, revision B at its ECO budgets, with each
 new link's setup and hold slack in ``shift`` at both corners reported. The

@@ -43,8 +43,21 @@ database:
    their own wires. It fails on any marker or new wiring fault.
 4. It writes the database, DEF, netlist and SPEF, times both modes at both
    corners, and reports each new link's setup and hold slack in ``shift``
-   (``links.rpt``). A link with negative hold slack fails the stage: the
-   delay cell that such a link would need is not placed by this stage.
+   (``links.rpt``).
+5. A link whose hold slack in ``shift`` at either corner is under
+   ``ECO_HOLD_TARGET`` (0 ns unless set) gets a delay cell over fill: the
+   flow's scan-in delay cell (``sg13g2_dlygate4sd3_1``; ``ECO_HOLD_CELL``
+   names another) goes on the free stretch of fill nearest the link's
+   midpoint whose box no other net's Metal1 wiring comes within 0.5 um of,
+   the fill under it is taken out, and it drives the receiving ``SCD`` from
+   the link's net. The stage checks that every other cell but fill keeps
+   its master and place, routes the delay cells' nets with every other wire
+   fixed, fills the gaps again, writes the layout again, and times the
+   links again (``links_delay.rpt``); a link still under the target fails
+   the stage. Release 1.5's layouts needed none (worst new-link hold slack
+   +0.115 ns in revision A, +0.114 ns in revision B), so their stage ends at
+   step 4; this step came after release 1.5's commit and is exercised by
+   the cases below.
 
 The make rule then runs release 1.3's wiring check against the start's DEF
 (only the changed nets may differ), ``scripts/clock_coupling.py`` (each
@@ -66,9 +79,14 @@ floorplan check (``chain_balance`` and ``synchronizer_pairs`` included),
 the pixel latency and the equivalence checker against release 1.4's patched
 RTL with registers free from a reset; and once, the cell count's failing
 case, release 1.4's reference proof, the planner's failing case (every new
-link at most 5 um) and the floorplan check's failing case (a flop put
+link at most 5 um), the floorplan check's failing case (a flop put
 between the pixel reset synchronizer's stages, by
-``tests/cases/floorplan_targets/split_pair.py``).
+``tests/cases/floorplan_targets/split_pair.py``), and the delay cells' two
+cases on revision A's start: ``fdc15-hold-case`` (hold target 0.15 ns:
+the links under it get delay cells, each ends over the target, and the
+wiring check against the start finds only the edit's nets changed) and
+``fdc15-hold-fails`` (a buffer in place of the delay cell and a target of
+0.17 ns: the stage must fail on the links left under it).
 
 ``make fdc15-handoff-a`` and ``-b`` write the hand-off: database, GDS,
 abstract, Liberty at both corners, netlist, SPEF at both corners, plain SDC

@@ -241,13 +241,46 @@ fdc15-pair-fails: $(FDC15_A)/fdc.def tests/cases/floorplan_targets/split_pair.py
 	grep 'FAIL  synchronizer_pairs     1 of 11 meta flops not directly ahead of the flop they feed: u_pix_reset_sync.meta' \
 	    $(FDC15_FAILS)/split_pair.log
 
+# The stage's delay cells, which release 1.5's layouts did not need (worst
+# new-link hold slack +0.115 ns in revision A). With a hold target of
+# 0.15 ns in place of 0, the links of revision A's plan under it get a
+# delay cell over fill each, which must bring each over the target with
+# only the delay cells added, the fill refilled and only the edit's nets
+# changed. With a buffer in place of the delay cell and a target of
+# 0.17 ns, the buffers leave links under the target and the stage must fail.
+FDC15_HOLD_CASE = $(FDC15_FAILS)/hold
+# $(call fdc15_hold_run,TARGET,CELL,DIR,LOG)
+define fdc15_hold_run
+	FLOW_INPUT_DB=$(FDC14_A)/fdc.odb ECO_LINK_MAX=$(FDC15_LINK_MAX) ECO_CLOCK_SINKS=$(FDC15_A)/start/sinks_func_slow.txt \
+	    ECO_CLOCK_MARGIN=$(FDC15_CLOCK_MARGIN) ECO_HOLD_TARGET=$(1) $(if $(2),ECO_HOLD_CELL=$(2)) ECO_TOOL_HOOKS=$(ECO_HOOKS) \
+	    ECO_OUTPUT_DB=$(3)/fdc.odb ECO_OUTPUT_DIR=$(3) \
+	    $(LAYOUT) eco/restitch/scripts/restitch_eco.tcl > $(4) 2>&1
+endef
+.PHONY: fdc15-hold-case fdc15-hold-fails
+fdc15-hold-case: $(FDC15_A)/fdc.odb
+	rm -rf $(FDC15_HOLD_CASE) && mkdir -p $(FDC15_HOLD_CASE)
+	$(call fdc15_hold_run,0.15,,$(FDC15_HOLD_CASE),$(FDC15_FAILS)/hold.log) || { tail -20 $(FDC15_FAILS)/hold.log; exit 1; }
+	grep -E '^eco: ([0-9]+ new links|[0-9]+ delay cells|restitch_hold|with [0-9]+ delay|[0-9]+ fill cells placed|done)' \
+	    $(FDC15_FAILS)/hold.log
+	grep -E '^eco: [1-9][0-9]* delay cells placed' $(FDC15_FAILS)/hold.log
+	awk 'NF == 8' $(FDC15_HOLD_CASE)/links_delay.rpt
+	python3 eco/blank/scripts/touched_layers.py --start $(FDC15_A)/start/fdc.def --edited $(FDC15_HOLD_CASE)/fdc.def \
+	    --expected $(FDC15_HOLD_CASE)/rerouted_nets.txt --report $(FDC15_HOLD_CASE)/touched_layers.rpt
+
+fdc15-hold-fails: $(FDC15_A)/fdc.odb
+	rm -rf $(FDC15_FAILS)/hold_fails && mkdir -p $(FDC15_FAILS)/hold_fails
+	! $(call fdc15_hold_run,0.17,sg13g2_buf_1,$(FDC15_FAILS)/hold_fails,$(FDC15_FAILS)/hold_fails.log)
+	grep -E '^eco: [0-9]+ delay cells placed' $(FDC15_FAILS)/hold_fails.log
+	grep -E 'eco: [0-9]+ of the new links still miss the hold target of 0.17 ns in shift with their delay cells' \
+	    $(FDC15_FAILS)/hold_fails.log
+
 # Both revisions, with the proofs and failing cases that release 1.5 rests
 # on: the cell count's failing case, release 1.4's reference proof (the
 # reference of release 1.5's equiv), the planner's and the pair's failing
 # cases, and each revision's scripts
 .PHONY: fdc15-scripts signoff-fdc15
 fdc15-scripts:
-	status=0; for script in eco-count-fails fdc14-reference-equivalence fdc15-plan-fails fdc15-pair-fails fdc15-scripts-a fdc15-scripts-b; do \
+	status=0; for script in eco-count-fails fdc14-reference-equivalence fdc15-plan-fails fdc15-pair-fails fdc15-hold-case fdc15-hold-fails fdc15-scripts-a fdc15-scripts-b; do \
 	    $(MAKE) --no-print-directory -j1 $$script || { echo "$$script failed"; status=1; }; \
 	done; exit $$status
 

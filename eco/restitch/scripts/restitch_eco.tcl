@@ -6,7 +6,8 @@
 # cells and inverter pairs), plans the fewest flops moved from the long chains to the short
 # ones with the shortest new links, rewires them, routes the changed nets
 # with every other wire fixed and times the new links. No cell is added,
-# removed, resized or moved.
+# removed, resized or moved, but a delay cell over fill on a new link that
+# misses hold in shift (ECO_HOLD_TARGET, ECO_HOLD_CELL below).
 #
 # ECO_PLAN_ONLY=1 stops after the plan. ECO_CHAIN_SPREAD (default 1) is the
 # spread that the plan must reach between the longest and the shortest
@@ -584,28 +585,35 @@ puts "eco: [llength $rerouted] nets rerouted"
 set handle [open $out/rerouted_nets.txt w]
 puts $handle [join [lsort $rerouted] \n]
 close $handle
-set rerouted_names {}
-foreach name $rerouted { dict set rerouted_names $name 1 }
-set held_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $rerouted_names [$net getName]]} continue
-    lappend held_nets [list $net [$net getWireType]]
-    $net setWireType FIXED
+# Detailed route of the named nets, keeping their wires, with every other
+# net's wire fixed; fails on a marker or a wiring fault that the start did
+# not have
+proc route_nets {names drc antenna} {
+    global block base_wiring_faults
+    set named {}
+    foreach name $names { dict set named $name 1 }
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $named [$net getName]]} continue
+        lappend held_nets [list $net [$net getWireType]]
+        $net setWireType FIXED
+    }
+    detailed_route -output_drc $drc -verbose 1
+    foreach held $held_nets {
+        lassign $held net type
+        $net setWireType $type
+    }
+    if {![file exists $drc] || [file size $drc] > 0} {
+        error "eco: the detailed route did not close, see [file tail $drc]"
+    }
+    puts "eco: [check_antennas -report_file $antenna] antenna violations"
+    set wiring_faults [wiring_faults]
+    puts "eco: $wiring_faults wiring faults, $base_wiring_faults in the start"
+    if {$wiring_faults > $base_wiring_faults} {
+        error "eco: the detailed route left wiring faults that the start did not have"
+    }
 }
-detailed_route -output_drc $out/drc.rpt -verbose 1
-foreach held $held_nets {
-    lassign $held net type
-    $net setWireType $type
-}
-if {![file exists $out/drc.rpt] || [file size $out/drc.rpt] > 0} {
-    error "eco: the detailed route did not close, see drc.rpt"
-}
-puts "eco: [check_antennas -report_file $out/antenna.rpt] antenna violations"
-set wiring_faults [wiring_faults]
-puts "eco: $wiring_faults wiring faults, $base_wiring_faults in the start"
-if {$wiring_faults > $base_wiring_faults} {
-    error "eco: the detailed route left wiring faults that the start did not have"
-}
+route_nets $rerouted $out/drc.rpt $out/antenna.rpt
 check_placement -verbose
 source flow/scripts/check_supply.tcl
 
@@ -625,26 +633,248 @@ proc link_slack {scene delay pin} {
     }
     error "eco: no $delay path to $pin in $scene"
 }
-set links [open $out/links.rpt w]
-puts $links "# New scan links of the re-stitch: length and slack at the receiving SCD pin (ns)"
-puts $links [format "%-58s %-58s %7s %10s %10s %10s %10s" from to "um" "hold fast" "hold slow" "setup slow" "setup fast"]
-set worst_hold ""
-foreach link $new_links {
-    lassign $link from to
-    set pin [get_pins [string map {[ \\[ ] \\]} [$to getName]]/SCD]
-    set hold_fast [link_slack shift_fast min $pin]
-    set hold_slow [link_slack shift_slow min $pin]
-    set setup_slow [link_slack shift_slow max $pin]
-    set setup_fast [link_slack shift_fast max $pin]
-    foreach slack [list $hold_fast $hold_slow] {
-        if {$worst_hold eq "" || $slack < $worst_hold} { set worst_hold $slack }
+# Each link's slack at its receiving SCD pin, written as a report; gives
+# the worst hold slack and the links whose hold slack at either corner is
+# under the target
+proc report_links {file title delays} {
+    global new_links hold_target
+    set links [open $file w]
+    puts $links "# $title"
+    puts $links [format "%-58s %-58s %7s %10s %10s %10s %10s%s" from to "um" "hold fast" "hold slow" "setup slow" "setup fast" \
+        [expr {[dict size $delays] ? "  delay cell" : ""}]]
+    set worst_hold ""
+    set short {}
+    foreach link $new_links {
+        lassign $link from to
+        set pin [get_pins [string map {[ \\[ ] \\]} [$to getName]]/SCD]
+        set hold_fast [link_slack shift_fast min $pin]
+        set hold_slow [link_slack shift_slow min $pin]
+        set setup_slow [link_slack shift_slow max $pin]
+        set setup_fast [link_slack shift_fast max $pin]
+        foreach slack [list $hold_fast $hold_slow] {
+            if {$worst_hold eq "" || $slack < $worst_hold} { set worst_hold $slack }
+        }
+        if {min($hold_fast, $hold_slow) < $hold_target} { lappend short $link }
+        set delay [expr {[dict exists $delays [$to getName]] ? "  [dict get $delays [$to getName]]" : ""}]
+        puts $links [format "%-58s %-58s %7.1f %10.3f %10.3f %10.3f %10.3f%s" [$from getName] [$to getName] \
+            [distance $from $to] $hold_fast $hold_slow $setup_slow $setup_fast $delay]
     }
-    puts $links [format "%-58s %-58s %7.1f %10.3f %10.3f %10.3f %10.3f" [$from getName] [$to getName] \
-        [distance $from $to] $hold_fast $hold_slow $setup_slow $setup_fast]
+    close $links
+    return [list $worst_hold $short]
 }
-close $links
+# ECO_HOLD_TARGET (ns, default 0): a new link whose hold slack in shift is
+# under it at either corner misses hold and gets a delay cell, of the
+# master ECO_HOLD_CELL (default the flow's scan-in delay cell)
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? double($::env(ECO_HOLD_TARGET)) : 0.0}]
+lassign [report_links $out/links.rpt "New scan links of the re-stitch: length and slack at the receiving SCD pin (ns)" {}] \
+    worst_hold short_links
 puts "eco: [llength $new_links] new links, worst hold slack $worst_hold ns in shift"
-if {$worst_hold < 0} {
-    error "eco: a new link misses hold in shift (worst $worst_hold ns); a delay cell over fill is needed, which this stage does not place"
+if {[llength $short_links]} {
+    # A link that misses hold gets a delay cell over fill: the fill cells
+    # under the nearest free stretch of a row to the link's midpoint are taken
+    # out, the delay cell stands there and drives the receiving SCD pin from
+    # the link's net, and the gaps are filled again. Nothing else is added,
+    # removed, resized or moved.
+    puts "eco: [llength $short_links] new links under the hold target of $hold_target ns in shift: a delay cell each"
+    set db [ord::get_db]
+    set delay_name [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : $scan_in_delay_cell}]
+    set delay_master [$db findMaster $delay_name]
+    if {$delay_master eq "NULL"} { error "eco: no master $delay_name" }
+    set delay_width [$delay_master getWidth]
+    set delay_height [$delay_master getHeight]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_step [$site getWidth]
+
+    # Free stretches: abutting fill cells of one row, as {x_low x_high y orient cells}
+    proc fill_stretches {} {
+        global block fill_cells
+        set by_row {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ni $fill_cells} continue
+            set box [$inst getBBox]
+            dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [$inst getOrient] $inst]
+        }
+        set stretches {}
+        dict for {y cells} $by_row {
+            set run {}
+            foreach cell [lsort -integer -index 0 $cells] {
+                lassign $cell x_low x_high orient inst
+                if {[llength $run] && [lindex $run 1] == $x_low} {
+                    lset run 1 $x_high
+                    lset run 4 [concat [lindex $run 4] [list $inst]]
+                    continue
+                }
+                if {[llength $run]} { lappend stretches $run }
+                set run [list $x_low $x_high $y $orient [list $inst]]
+            }
+            if {[llength $run]} { lappend stretches $run }
+        }
+        return $stretches
+    }
+
+    # Metal1 shapes of the routed signal nets (segments, and vias from
+    # Metal1) in buckets of 10 um: a delay cell's pins and obstructions take
+    # Metal1 over most of its box, where the fill under it takes none
+    set bucket [expr {10 * $dbu}]
+    set metal1 {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set paths [odb::dbWirePathItr]
+        $paths begin [$net getWire]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal1"} continue
+                } elseif {[[$shape getTechLayer] getName] ne "Metal1"} continue
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                for {set i [expr {[$shape xMin] / $bucket}]} {$i <= [$shape xMax] / $bucket} {incr i} {
+                    for {set j [expr {[$shape yMin] / $bucket}]} {$j <= [$shape yMax] / $bucket} {incr j} {
+                        dict lappend metal1 $i,$j $box
+                    }
+                }
+            }
+        }
+    }
+    puts "eco: [dict size $metal1] buckets of Metal1 signal wiring read"
+    # Whether another net's Metal1 shape comes within 0.5 um of a box: with
+    # 0.2 um, the router left a spacing marker between a neighbour's pin via
+    # and the wire that reached the delay cell
+    set metal1_spacing [expr {round(0.5 * $dbu)}]
+    proc metal1_blocked {x_low y_low x_high y_high} {
+        global metal1 bucket metal1_spacing
+        set x_low [expr {$x_low - $metal1_spacing}]
+        set y_low [expr {$y_low - $metal1_spacing}]
+        set x_high [expr {$x_high + $metal1_spacing}]
+        set y_high [expr {$y_high + $metal1_spacing}]
+        for {set i [expr {$x_low / $bucket}]} {$i <= $x_high / $bucket} {incr i} {
+            for {set j [expr {$y_low / $bucket}]} {$j <= $y_high / $bucket} {incr j} {
+                if {![dict exists $metal1 $i,$j]} continue
+                foreach box [dict get $metal1 $i,$j] {
+                    lassign $box a b c d
+                    if {$c > $x_low && $a < $x_high && $d > $y_low && $b < $y_high} { return 1 }
+                }
+            }
+        }
+        return 0
+    }
+
+    set base_fill 0
+    foreach inst [$block getInsts] { if {[[$inst getMaster] getName] in $fill_cells} { incr base_fill } }
+    global_route -start_incremental
+    set delays {}
+    set delay_cells {}
+    set taken_fill 0
+    set number 0
+    foreach link $short_links {
+        lassign $link from to
+        lassign [centre $from] x_from y_from
+        lassign [centre $to] x_to y_to
+        set x_goal [expr {($x_from + $x_to) / 2}]
+        set y_goal [expr {($y_from + $y_to) / 2}]
+        set best ""
+        set order {}
+        foreach stretch [fill_stretches] {
+            lassign $stretch x_low x_high y
+            if {$x_high - $x_low < $delay_width} continue
+            set near [expr {max(0, $x_low - $x_goal, $x_goal - $x_high) + abs($y - $y_goal)}]
+            lappend order [list $near $stretch]
+        }
+        foreach entry [lsort -integer -index 0 $order] {
+            lassign $entry near stretch
+            if {$best ne "" && $near > [lindex $best 0]} break
+            lassign $stretch x_low x_high y orient cells
+            # The sites of the stretch from the one nearest the midpoint out,
+            # the first whose box no other net's Metal1 wire comes near
+            set first [expr {max($x_low, min($x_high - $delay_width, $x_goal - $delay_width / 2))}]
+            set first [expr {$x_low + (($first - $x_low) / $site_step) * $site_step}]
+            set sites {}
+            for {set x $x_low} {$x + $delay_width <= $x_high} {incr x $site_step} { lappend sites [list [expr {abs($x - $first)}] $x] }
+            foreach site [lsort -integer -index 0 $sites] {
+                set x [lindex $site 1]
+                set cost [expr {abs($x + $delay_width / 2 - $x_goal) + abs($y - $y_goal)}]
+                if {$best ne "" && $cost >= [lindex $best 0]} continue
+                if {[metal1_blocked $x $y [expr {$x + $delay_width}] [expr {$y + $delay_height}]]} continue
+                set best [list $cost $x $y $orient $cells]
+                break
+            }
+        }
+        if {$best eq ""} { error "eco: no free stretch of fill clear of Metal1 wiring for the delay cell of [$to getName]" }
+        lassign $best cost x y orient cells
+        foreach inst $cells {
+            set box [$inst getBBox]
+            if {[$box xMax] <= $x || [$box xMin] >= $x + $delay_width} continue
+            odb::dbInst_destroy $inst
+            incr taken_fill
+        }
+        set name restitch_hold_[incr number]
+        if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} { error "eco: $name stands already" }
+        set inst [odb::dbInst_create $block $delay_master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        set link_net [pin_net $to SCD]
+        [$inst findITerm A] connect $link_net
+        move_scd $to $net
+        [$inst findITerm X] connect $net
+        dict set delays [$to getName] $name
+        lappend delay_cells $name
+        puts [format "eco: %s (%s) at (%.2f, %.2f) um, %.1f um from the link's midpoint, for %s" $name \
+            [$delay_master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$cost / double($dbu)}] [$to getName]]
+    }
+    puts "eco: [llength $delay_cells] delay cells placed, $taken_fill fill cells taken out"
+
+    # Every cell but the delay cells and fill keeps its master and place
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {$name in $delay_cells || [[$inst getMaster] getName] in $fill_cells} continue
+        if {![dict exists $base_cells $name]} { error "eco: $name was added" }
+        if {[dict get $base_cells $name] ne [cell_state $inst]} { error "eco: $name changed its master or place" }
+    }
+    foreach name [dict keys $base_cells] {
+        if {[$block findInst $name] eq "NULL" && [lindex [dict get $base_cells $name] 0] ni $fill_cells} { error "eco: $name was removed" }
+    }
+
+    # The nets that the delay cells changed are routed as the first ones were;
+    # every net that differs from the start is listed for the wiring check
+    set delay_rerouted {}
+    foreach name $delay_cells {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend delay_rerouted [[$iterm getNet] getName] }
+        }
+    }
+    set delay_rerouted [lsort -unique $delay_rerouted]
+    global_route -end_incremental
+    puts "eco: [llength $delay_rerouted] nets rerouted for the delay cells"
+    set rerouted [lsort -unique [concat $rerouted $delay_rerouted]]
+    set handle [open $out/rerouted_nets.txt w]
+    puts $handle [join $rerouted \n]
+    close $handle
+    route_nets $delay_rerouted $out/drc_delay.rpt $out/antenna_delay.rpt
+    set before_fill [llength [$block getInsts]]
+    filler_placement $fill_cells
+    global_connect
+    set fill 0
+    foreach inst [$block getInsts] { if {[[$inst getMaster] getName] in $fill_cells} { incr fill } }
+    puts "eco: [expr {[llength [$block getInsts]] - $before_fill}] fill cells placed in the gaps; fill $base_fill before, $fill after"
+    check_placement -verbose
+    source flow/scripts/check_supply.tcl
+
+    write_db $::env(ECO_OUTPUT_DB)
+    write_def $out/fdc.def
+    write_verilog -remove_cells $fill_cells $out/fdc.v
+    extract_for_timing $out/fdc.spef
+    source flow/scripts/timing_reports.tcl
+    lassign [report_links $out/links_delay.rpt "New scan links with their delay cells: length and slack at the receiving SCD pin (ns)" $delays] \
+        worst_hold short_links
+    puts "eco: with [llength $delay_cells] delay cells, worst hold slack $worst_hold ns in shift on the new links"
+    if {[llength $short_links]} {
+        error "eco: [llength $short_links] of the new links still miss the hold target of $hold_target ns in shift with their delay cells"
+    }
 }
 puts "eco: done in [expr {[clock seconds] - $started}] s"
