@@ -542,11 +542,14 @@ built it with an empty build folder (run record of the releases):
    * - 1.4, revisions A and B with the blank
      - 6be4b47
      - SIGNOFF PASS for ``fdc_1_4`` and ``fdc_eco_1_4`` (31 passed each), and with ``--release`` at 6be4b47 (32 passed each); every own script passes but the floorplan check's ``chain_balance`` on both (listed, inherited from release 1.1), so ``make exit 2``; in the same clone SIGNOFF PASS for the six other configurations
+   * - 1.5, revisions A and B with balanced pixel scan chains
+     - 0befaf3
+     - SIGNOFF PASS for ``fdc_1_5`` and ``fdc_eco_1_5`` (31 passed each), and with ``--release`` at 0befaf3 (32 passed each); every own script passes, ``make exit 0``; in the same clone SIGNOFF PASS for the six other configurations in scope (release 1.4's two are superseded)
 
-Release 1.5's release commit is 0befaf3: ``--release`` SIGNOFF PASS for
-``fdc_1_5`` and ``fdc_eco_1_5`` (32 passed each); its clean clone had not
-finished at landing, with the grade's two configurations failed on a
-routing check time-out under load (run record of the releases).
+The first clean clone of 0befaf3 ran beside the release runs and a landing
+check, failed the grade's routing check on a time-out under that load and
+was ended unfinished; the second, on a machine without other long runs,
+gives release 1.5's verdict (run record of the releases).
 
 Release 1.0 was first released at 64ba777 and re-issued at 005d54a; the
 clone of 3123958 replaces both, with the same records, databases, abstracts
@@ -557,9 +560,14 @@ layouts are byte for byte those of the project's build, and release 1.1's
 configurations now pass whole against the equivalence reference. The clone
 of 6be4b47 (173 minutes) built all five with the same verdicts for 1.0 to
 1.3; its layouts of releases 1.0, 1.1 and 1.4 are byte for byte the
-project's. Releases 1.0 to 1.4 stay buildable at the head of main by ``make
-signoff-release-1.0``, ``make signoff-ceiling``, ``make signoff-grade``, ``make
-signoff-blank`` and ``make signoff-fdc14``; ``make signoff`` builds all five.
+project's. The second clone of 0befaf3 (197 minutes, ``make exit 0``)
+built all six, with release 1.5 in place of release 1.4 in the sign-off and
+own scripts, and the same verdicts for 1.0 to 1.3; its layouts of every
+release are byte for byte the project's. Releases 1.0 to 1.4 stay buildable
+at the head of main by ``make signoff-release-1.0``, ``make
+signoff-ceiling``, ``make signoff-grade``, ``make signoff-blank`` and
+``make signoff-fdc14``; ``make signoff`` builds all six and signs off every
+release but 1.4, which release 1.5 supersedes.
 
 What the releases closed
 ------------------------

@@ -12,7 +12,7 @@ Commit 0befaf3 holds release 1.5's record rows in ``runs/signoff.csv``
 (from the ``--record`` runs on the re-stitched layouts of bf03201's stage)
 with the run record and the README. At 0befaf3, in the project's folder,
 ``signoff run --release`` gave, for each revision (3 threads each, both
-beside the clean clone below)::
+beside the first clone of 0befaf3, the last paragraph below)::
 
     PASS  frozen       5 of 5 items passed, 407 s
     PASS  equiv        6 of 6 items passed, 607 s
@@ -24,48 +24,84 @@ beside the clean clone below)::
     SIGNOFF PASS fdc_eco_1_5: 32 passed; not applicable: levels, faults
 
 A fresh clone of 0befaf3 with an empty build folder then ran ``make -j4
-signoff SIGNOFF_FLAGS="-j 3"`` from 13:14. For its first 75 minutes the
-two ``--release`` runs above (6 threads) ran beside it, and for 28 minutes
-of those a landing check (``.ci/run`` on another clean clone of 0befaf3,
-which passed, exit 0 in 1671 s), so the machine carried more threads than
-it has cores. It gave, by the time of this record (17:15, the session's
-limit for landing)::
+signoff SIGNOFF_FLAGS="-j 3"`` from 17:40 on 2026-12-26. Beside it ran
+only short runs of the re-stitch stage in the project's folder (2 threads,
+about 6 minutes in all, in its first 20 minutes; 8 threads for 6 minutes
+from 19:26) and, for its last 15 minutes, a landing check of a later
+commit that stopped at its synthesis because it was started without the
+machine's environment (a fault of that run, not of the design): every layout of the six releases from its
+RTL, the ECOs, the grade, release 1.3's metal-only edit, release 1.4's
+functional edits and release 1.5's re-stitch of both revisions, the
+equivalence references, the whole sign-off of the eight configurations in
+scope (release 1.4's two are superseded and not run), and then every own
+script. It ended::
 
     SIGNOFF PASS fdc: 30 passed; not applicable: lock, frozen, levels, faults
     SIGNOFF PASS fdc_eco: 31 passed; not applicable: lock, levels, faults
     SIGNOFF PASS fdc_1_1: 31 passed; not applicable: lock, levels, faults
-    SIGNOFF FAIL fdc_160 (not signed off): 30 passed; failed: routing; not applicable: lock, levels, faults
-    SIGNOFF FAIL fdc_160_1_3 (not signed off): 30 passed; failed: routing; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_160_1_3: 31 passed; not applicable: lock, levels, faults
     SIGNOFF PASS fdc_eco_1_1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_1_5: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_eco_1_5: 31 passed; not applicable: lock, levels, faults
+    own scripts: make exit 0
+    fdc: sign-off exit 0
+    ...
+    fdc_1_5: sign-off exit 0
+    fdc_eco_1_5: sign-off exit 0
+    make exit 0
 
-The two failures of the grade are time-outs, not findings: sign-off's
-routing check ran the layout tool on tile 37 of each grade layout, and it
-had not finished after 30 minutes (``openroad had not finished after 30
-minutes``), under the load above. A check that can't finish fails, so both
-stand as failures of this clone. The clone's grade layouts are byte for
-byte the project's, whose whole runs passed (and those of the clones of
-27bb049 and 6be4b47), and the routing check alone, run again in the clone's
-folder with the machine lighter (``signoff run signoff/fdc_160.toml --only
-routing``, and the same for ``fdc_160_1_3``), passed both::
+It took 197 minutes (17:40:27 to 20:57:51). Every sign-off run passed and
+every own script passed. Those of release 1.5, on both revisions: the
+re-stitch stage's wiring check (``touched layers: PASS, only the edit's 93
+nets differ``) and clock check with the 0.5 ns budget (0 failures at each
+mode and corner), the chain files (chains 0 to 6 of 507, 508, 508, 508,
+508, 508 and 508 flops on ``pix_clk``, chain 7 of 649 on ``met_clk``), the
+cell count (``total 0 of 37536 base cells`` for A and ``0 of 37529`` for
+B; cumulatively against release 1.0's revision A 374 and 408, 1.01% and
+1.10%), the wiring check's failing case (a moved clock wire fails), the
+clock check on the hand-off SPEF, the plain SDC check (``Verdict: PASS``),
+scan shift of the hand-off netlist through all eight chains (``scan:
+PASS``), the four-state reset and its failing case, the latency (522
+cycles), the floorplan check (``chain_balance`` pixel chains differ by 1
+flop at most, ``synchronizer_pairs`` each of 11 meta flops directly ahead
+of the flop it feeds) and the equivalence checker against release 1.4's
+patched RTL with registers free (equivalent on both); and once, the cell
+count's failing case, release 1.4's reference proof (equivalent), the
+planner's failing case and the floorplan check's failing case
+(``synchronizer_pairs`` fails on the split pair). Sign-off's equiv of the
+unedited databases against the references of releases 1.3 and 1.4 failed,
+as those cases must, on exactly the eight ``u_cfg.active_ceiling`` next
+states. The clone's final DEFs of releases 1.0, 1.1, 1.4 and 1.5 of both
+revisions and of the grade and release 1.3, release 1.5's netlists and
+chain files are byte for byte the project's build, and the clone's
+checkout stayed clean, so the committed views of release 1.5 equal the
+clone's. The clone's sign-off figures (setup slack in ``func`` at the slow
+corner, the worst hold slack over modes and corners, workload power):
 
-    PASS  routing      6 of 6 items passed, 218 s
-    PASS  routing      6 of 6 items passed, 214 s
+======================  ====================  ===============  ==============  ============
+Configuration           Verdict               Setup slack      Hold slack      Power
+======================  ====================  ===============  ==============  ============
+``fdc`` (1.0, A)        PASS                  +0.713 ns        +0.067 ns       77.8 mW
+``fdc_eco`` (1.0, B)    PASS                  +0.711 ns        +0.067 ns       78.0 mW
+``fdc_1_1`` (1.1, A)    PASS                  +0.651 ns        +0.068 ns       78.2 mW
+``fdc_eco_1_1`` (1.1,   PASS                  +0.618 ns        +0.067 ns       78.4 mW
+B)
+``fdc_160`` (1.2)       PASS                  +0.330 ns        +0.099 ns       87.5 mW
+``fdc_160_1_3`` (1.3)   PASS                  +0.330 ns        +0.099 ns       87.4 mW
+``fdc_1_5`` (1.5, A)    PASS, and --release   +0.646 ns        +0.066 ns       78.2 mW
+``fdc_eco_1_5`` (1.5,   PASS, and --release   +0.613 ns        +0.067 ns       78.4 mW
+B)
+======================  ====================  ===============  ==============  ============
 
-The clone's layouts of releases 1.0, 1.1, 1.4 and 1.5 and of the grade and
-release 1.3 are byte for byte the project's DEFs, and its netlists and
-committed views of release 1.5 equal the project's. The clone's make was
-still running at this record: its sign-off runs of release 1.5
-(``fdc_1_5``, ``fdc_eco_1_5``) had passed every check that they had
-reported (design, size, structure, crossings, equiv, rtl, frozen,
-placement, rebuilt, routing, antenna, lvs, corners, parasitics, slack,
-clocks, electrical, sdc, constrained and exceptions on both; grid, power,
-coverage and bench on one so far), none had failed, and drc, mutants,
-gatesim and the rest were still running,
-and the own scripts of every configuration had not started, so the clone
-gives no ``make exit`` and no own-script verdict for this release. The own
-scripts of release 1.5 passed in the project's build of the same layouts
-(run record of release 1.5). The clone stays to be run again whole, on an
-idle machine, for release 1.5's clean-clone verdict.
+A first clone of 0befaf3, started at 13:14 on the same day, ran beside the
+two ``--release`` runs above and a landing check, so that the machine
+carried more threads than it has cores. Sign-off's routing check of the
+grade's two configurations (``fdc_160``, ``fdc_160_1_3``) did not finish
+tile 37 within 30 minutes under that load and failed; the check alone,
+rerun in that clone's folder, passed both (218 s and 214 s). That clone was
+ended unfinished at the session's stop, and gives no verdict; the second
+clone above replaces it.
 
 Release 1.4 at commit 6be4b47
 -----------------------------

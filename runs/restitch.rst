@@ -406,8 +406,10 @@ layouts byte for byte as those that sign-off read)::
     planner's failing case (links at most 5 um):       eco: planner: the pixel chains end at 504 504 505 506 510 512 514, spread 10, beyond the bound of 1 flops
     floorplan check's failing case:                    FAIL  synchronizer_pairs     1 of 11 meta flops not directly ahead of the flop they feed: u_pix_reset_sync.meta$_DFF_P_
 
-Weaknesses, listed in the README: the stage places no hold delay cell (a
-link with negative hold slack fails it; none had one); the planner's 31
+Weaknesses, listed in the README: at release 1.5's commit the stage
+placed no hold delay cell (a link with negative hold slack failed it; none
+had one; the delay cell came after, section Delay cells after the release);
+the planner's 31
 moves are its own figure, not a proven least number under its neighbour
 rule; its guard uses a box around each leaf's cells and covers ``pix_clk``
 leaves only, and the ``met_clk`` coupling cost revision A 1 ps of its worst
@@ -421,3 +423,46 @@ A (release 1.1's database against release 1.4's), gives +4.202 fF at most,
 on ``clknet_2_0__f__00627_``; release 1.4's run record gives 2.9 fF at most,
 by a method it does not name. The figure of release 1.4 is left as recorded
 and this difference is listed in the README.
+
+Delay cells after the release
+-----------------------------
+
+The specification's Release 1.5 gives a new link that misses hold in
+``shift`` a delay cell over fill; at release 1.5's commit (0befaf3) the
+stage failed on such a link instead. Commit 5160e92 adds the step
+(``eco/restitch/README.rst``, step 5): each link under ``ECO_HOLD_TARGET``
+(0 ns unless set) at either corner gets the flow's scan-in delay cell
+(``sg13g2_dlygate4sd3_1``) on the nearest free stretch of fill to the
+link's midpoint, its nets are routed with every other wire fixed, the gaps
+refilled, and a link still under the target fails the stage. With the
+target at 0, ``make fdc15-eco-a`` and ``fdc15-eco-b`` at 5160e92 gave
+release 1.5's DEF, netlist, SPEF, database, plan and link reports byte for
+byte (the GDS differs only in its dates), so the released layouts stand.
+
+Trials, each on revision A's start with a hold target of 0.15 ns (8 links
+under it) but the last, 2 threads:
+
+======================================  ===============================================  ==============================================
+Trial                                   Effect                                           Cause and what followed
+======================================  ===============================================  ==============================================
+Nearest stretch of fill, no wire check  17 router markers (11 shorts, 6 spacing)         other nets' Metal1 wires run over fill; the
+                                                                                         delay cell's pins and obstructions met them:
+                                                                                         stretches must be clear of Metal1 wiring
+Stretch clear of Metal1 by 0.2 um       2 spacing markers beside ``restitch_hold_3``     a neighbour's pin via 0.34 um from the cell's
+                                                                                         edge; clearance raised to 0.5 um
+Clear by 0.5 um (kept)                  0 markers; 8 cells, 19 fill cells out, 21 in;    kept
+                                        their links' hold +0.357 to +0.393 ns at fast
+Target 2 ns (every link, 93 cells)      5 router markers; the stage failed on its        not a hold failure: the failing case uses
+                                        route, not on hold                               a buffer instead (below)
+======================================  ===============================================  ==============================================
+
+The make targets, run in the project's folder at 8 threads::
+
+    fdc15-hold-case   eco: 8 delay cells placed, 19 fill cells taken out
+                      eco: with 8 delay cells, worst hold slack 0.151 ns in shift on the new links
+                      touched layers: PASS, only the edit's 101 nets differ
+    fdc15-hold-fails  eco: 22 delay cells placed, 31 fill cells taken out  (sg13g2_buf_1, target 0.17 ns)
+                      eco: 2 of the new links still miss the hold target of 0.17 ns in shift with their delay cells
+
+These cases exercise the step; no shipped layout carries a delay cell, and
+they ran in the project's folder, not in a clean clone.

@@ -61,7 +61,7 @@ it with an empty build folder (Releases of fdc, section Clean clones):
 | 1.2 | 160 MHz grade | 37b63a7 | SIGNOFF PASS for `fdc_160` (31 passed), `--release` 32 passed; every own script passes |
 | 1.3 | grade, blank after a metrology reset | 27bb049 | SIGNOFF PASS for `fdc_160_1_3` (31 passed), `--release` 32 passed; every own script passes |
 | 1.4 | A and B, blank after a metrology reset | 6be4b47 | SIGNOFF PASS for `fdc_1_4` and `fdc_eco_1_4` (31 passed each), `--release` 32 each; own scripts pass but the floorplan check's `chain_balance` (make exit 2) |
-| 1.5 | A and B, balanced pixel scan chains | 0befaf3 | `--release` at 0befaf3: SIGNOFF PASS for `fdc_1_5` and `fdc_eco_1_5` (32 passed each). The clean clone of 0befaf3 had not finished at landing: `fdc`, `fdc_eco`, `fdc_1_1`, `fdc_eco_1_1` SIGNOFF PASS; `fdc_160` and `fdc_160_1_3` FAIL on a routing check time-out under load (the check alone passes on the same layouts); release 1.5's runs passing so far, own scripts not reached. Open: a whole clone run |
+| 1.5 | A and B, balanced pixel scan chains | 0befaf3 | SIGNOFF PASS for `fdc_1_5` and `fdc_eco_1_5` (31 passed each), `--release` 32 each; every own script passes; `make exit 0` in 197 minutes, with SIGNOFF PASS for the six other configurations in scope |
 
 Releases 1.0 to 1.4 stay buildable at the head of main by their own targets
 (`make signoff-release-1.0`, `signoff-ceiling`, `signoff-grade`,
@@ -72,22 +72,24 @@ verdict, `chain_balance` miss included.
 
 The figures above come from commit bf03201's layouts of release 1.5 and
 commit c04fc3a's of release 1.3; release 1.5's records and release commit
-are 0befaf3 (release runs in the run record of the releases). Release 1.5 of revisions A and B: SIGNOFF PASS on
-the whole runs of `fdc_1_5` and `fdc_eco_1_5` (31 passed each), and every
-own script passes on both edited layouts, `chain_balance` and
-`synchronizer_pairs` of the floorplan check included.
-Releases 1.0, 1.2 and 1.3 are signed off (Releases table). Release 1.1
-passes sign-off whole against its equivalence reference and its own
-scripts, though the floorplan check, which is not among them, fails
-`chain_balance` on its layouts. Release 1.4 passed sign-off, but its
-floorplan check fails `chain_balance`, so it is not called signed off; it
-is superseded by release 1.5 and kept buildable.
+are 0befaf3, whose clean clone rebuilt both revisions' layouts byte for
+byte and gave the same sign-off figures (run record of the releases).
+Release 1.5 of revisions A and B is released and signed off: SIGNOFF PASS
+on the whole runs of `fdc_1_5` and `fdc_eco_1_5` (31 passed each, 32 with
+`--release`), and every own script passes on both edited layouts,
+`chain_balance` and `synchronizer_pairs` of the floorplan check included;
+the clean clone of 0befaf3 ended `make exit 0`. Releases 1.0, 1.2 and 1.3
+are signed off (Releases table). Release 1.1 passes sign-off whole against
+its equivalence reference and its own scripts, though the floorplan check,
+which is not among them, fails `chain_balance` on its layouts. Release 1.4
+passed sign-off, but its floorplan check fails `chain_balance`, so it is
+not called signed off; it is superseded by release 1.5 and kept buildable.
 
-Release 1.5 is not yet called released: its clean-clone `make signoff`
-(at 0befaf3) had not finished when this session had to land, and two grade
-configurations of that clone failed on a routing check time-out while the
-machine was overloaded by runs beside it (Releases table). A whole clone
-run on an idle machine is the open item of release 1.5.
+After 0befaf3, commit 5160e92 gave the re-stitch stage its delay cell over
+fill for a new link that misses hold, with two cases of its own; release
+1.5's layouts rebuild unchanged with it (DEF, netlist, SPEF and database
+byte for byte), and its cases ran in the project's folder, not in a clean
+clone.
 
 Open, weak or not run (`signoff/pending` holds each item that a make target
 fails on, with its figure):
@@ -104,9 +106,12 @@ fails on, with its figure):
   `chain-balance-release-1.4`). Release 1.5 supersedes it.
 - Release 1.5: the test depth stays 649 cycles, set by the metrology chain;
   the base's allocation of seven pixel chains and one metrology chain (six
-  and two would give 589) is left to a later layout. The re-stitch stage
-  places no hold delay cell: a new link with negative hold slack fails it
-  (none had one; the worst is +0.114 ns). The planner moves flops one at a
+  and two would give 589) is left to a later layout. At release 1.5's
+  commit the re-stitch stage placed no hold delay cell and failed on a new
+  link with negative hold slack (none had one; the worst is +0.114 ns);
+  from commit 5160e92 it places one over fill, which is exercised only by
+  its two cases on revision A (`fdc15-hold-case`, `fdc15-hold-fails`), not
+  by a shipped layout, and release 1.5's layouts rebuild unchanged. The planner moves flops one at a
   time along shortest paths without undoing earlier moves, so 31 moves is
   its figure, not a proven least number under its neighbour rule (the bare
   surplus is 12). Its guard of the latest clock sinks uses a box around
