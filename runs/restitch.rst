@@ -465,4 +465,8 @@ The make targets, run in the project's folder at 8 threads::
                       eco: 2 of the new links still miss the hold target of 0.17 ns in shift with their delay cells
 
 These cases exercise the step; no shipped layout carries a delay cell, and
-they ran in the project's folder, not in a clean clone.
+they ran in the project's folder, not in a clean clone. The whole ``make
+fdc15-scripts`` at a98a9d3, in the project's folder with the stage rerun
+at 5160e92, ended ``make exit 0`` in 13 minutes, the two cases included.
+A trial with 93 delay cells (target 2 ns) left router markers, so a dense
+insertion is not shown to route.
