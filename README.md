@@ -111,7 +111,9 @@ fails on, with its figure):
   link with negative hold slack (none had one; the worst is +0.114 ns);
   from commit 5160e92 it places one over fill, which is exercised only by
   its two cases on revision A (`fdc15-hold-case`, `fdc15-hold-fails`), not
-  by a shipped layout, and release 1.5's layouts rebuild unchanged. The planner moves flops one at a
+  by a shipped layout, and release 1.5's layouts rebuild unchanged; a trial
+  with a delay cell on all 93 links left router markers, so a dense
+  insertion is not shown to route. The planner moves flops one at a
   time along shortest paths without undoing earlier moves, so 31 moves is
   its figure, not a proven least number under its neighbour rule (the bare
   surplus is 12). Its guard of the latest clock sinks uses a box around
