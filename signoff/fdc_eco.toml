@@ -1,6 +1,6 @@
 # Sign-off of fdc, revision B: the metrology pins in the south pin gap, by
 # an ECO on the routed database of revision A
-include = "signoff/fdc.limits.toml"
+include = "signoff/fdc_eco.limits.toml"
 design = "design.json"
 
 # Build folders; a run on another build gives them with -D

@@ -1,6 +1,6 @@
 # Sign-off of fdc release 1.1, revision B: the output ceiling added by a
 # functional ECO on release 1.0's routed database of revision B
-include = ["signoff/fdc.limits.toml", "signoff/fdc_power.toml"]
+include = ["signoff/fdc_eco.limits.toml", "signoff/fdc_power.toml"]
 design = "eco/ceiling/design.json"
 
 # Build folders; a run on another build gives them with -D

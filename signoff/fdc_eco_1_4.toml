@@ -1,7 +1,7 @@
 # Sign-off of fdc release 1.4, revision B: the output blanked after a
 # metrology reset, added by a functional ECO on release 1.1's routed
 # database of revision B
-include = ["signoff/fdc.limits.toml", "signoff/fdc_power.toml"]
+include = ["signoff/fdc_eco.limits.toml", "signoff/fdc_power.toml"]
 design = "eco/blank_ab/design.json"
 
 # Build folders; a run on another build gives them with -D

@@ -1,7 +1,7 @@
 # Sign-off of fdc release 1.5, revision B: the pixel scan chains
 # re-stitched within 2 flops of each other by an ECO of release 1.4's routed
 # database of revision B, with release 1.4's function
-include = ["signoff/fdc.limits.toml", "signoff/fdc_power.toml"]
+include = ["signoff/fdc_eco.limits.toml", "signoff/fdc_power.toml"]
 design = "eco/blank_ab/design.json"
 
 # Build folders; a run on another build gives them with -D
