@@ -102,7 +102,7 @@ Second review
      - With idle cycles between rows, the last beat of each row waits for the first beat of the row after next, 20 cycles past the latency limit.
      - serious
      - Column 255 completes in the cycle after beat (r+2, 255), with the east edge replicated.
-     - ``random``: a stripe with a fixed row period T and idle cycles between rows, latency 2T + 10 checked on every column
+     - ``random``: a stripe with a fixed row period T and idle cycles between rows, latency 2T + 10 checked on every column of every row but the last two, at most 2T + 12 on all
 
 Clock structure review
 ----------------------
@@ -133,7 +133,7 @@ were worked through that structure before its first layout.
    * - C3
      - An SRAM branch that is balanced with the registers leaves its inputs, which need up to 1.16 ns of hold at the slow corner, to hold buffers alone, and one that runs ahead by more than the skew budget fails the skew limit.
      - serious
-     - The SRAM branches have fewer levels than the register tree and are padded with buffers of the tree's own kind toward 0.25 ns of advance, so the advance follows the corner as the tree does. The skew budget counts the advance.
+     - The SRAM branches have fewer levels than the register tree and are padded with buffers of the tree's own kind toward 0.15 ns of advance, so the advance follows the corner as the tree does. The skew budget counts the advance.
      - ``make clock-check``: each SRAM against its earliest launching register, at both corners
    * - C4
      - Timing repair after the tree resizes or moves cells of the trunk or of the SRAM branches, so that skew moves after the tree step.

@@ -124,8 +124,9 @@ Ports                             Mode func             Mode shift (20 ns)
 ``pix_in_*``, on ``pix_clk``      3.6 ns input delay    8.0 ns
 ``pix_out_*``, on ``pix_clk``     3.9 ns output delay   8.0 ns
 ``met_t*``, on ``met_clk``        8.0 ns in and out     8.0 ns
-``pix_rst_n``, ``met_rst_n``      asynchronous, 7.0 ns  8.0 ns, on the
-                                  to the synchronizers  clock they reset
+``pix_rst_n``, ``met_rst_n``      asynchronous, 7.0 ns  held high by the
+                                  to the synchronizers  tester, constant in
+                                                        the constraints
 ``scan_in``, ``scan_out``         bounded at 7.0 ns     8.0 ns
 ================================  ====================  ====================
 

@@ -201,9 +201,12 @@ the eos beat, so the last completion cycle is ``t+513``.
 Output beat (r, c) is on the output pins in cycle ``E + 9``, always. With a
 continuous input stream this is 522 cycles after input beat (r, c). Where every
 row takes ``T`` cycles (256 beats and ``T - 256`` idle cycles at the end of
-the row), it is ``2T + 10`` cycles, within the formatter's limit of two rows
-plus 12 cycles. Idle cycles inside a row move the completion of the beats
-behind them and add to their latency in the same way.
+the row), it is ``2T + 10`` cycles for every row but the last two, which the
+flush completes sooner, within the formatter's limit of two rows plus 12
+cycles. Idle cycles inside a row move the completion of the beats behind them
+and add to their latency in the same way, so a run of more than 2 idle cycles
+between beats c and c + 1 of a row takes beat c of the row two above past the
+formatter's limit.
 
 Output beats leave at most one per cycle and in order. The stated throughput,
 4 pixels per cycle or 560 Mpixel/s at 140 MHz, is reached with a continuous
@@ -273,7 +276,16 @@ set only needs the packets whose values change, and its tile. A stripe that
 starts with no complete pending set uses the active set unchanged. Every pixel
 of a stripe uses the set that was active at its start.
 
-Commands leave the FIFO in order, at most one per ``pix_clk`` cycle. A FOCAL,
+Commands leave the FIFO in order, at most one per ``pix_clk`` cycle. A
+command can leave from the third ``pix_clk`` edge after the ``met_clk`` edge
+that accepts its last word (the fourth where that edge falls inside the
+synchronizer's setup window), and one edge after the command ahead of it. A
+set command takes effect as it leaves, so a stripe whose sos beat is sampled
+at that edge or later takes the set that the command completes, and one
+sampled earlier does not. A set command held at the head leaves at the second
+edge after the one that samples the sos beat. ``met_tready`` is high again
+from the second ``met_clk`` edge after a command leaves a full FIFO (the third
+where that edge falls inside the synchronizer's setup window). A FOCAL,
 SCALE, BANK, CEILING or TILE command waits at the head of the FIFO while the pending
 set is complete, until the next stripe start. A kernel command waits at the
 head until a cycle in which no lane reads the kernel store, and then writes
@@ -289,11 +301,15 @@ Order of the packets
 For stripe ``N + 1`` the metrology unit sends, after stripe ``N`` has started:
 the kernel packets for a bank that is neither active nor pending, then the
 FOCAL, SCALE, BANK and CEILING packets that change, then the tile. A reload of 64
-kernels is 129 words, 2.06 us or 289 pixel cycles at the metrology rate, and
-fits in the first 513 cycles of stripe ``N``. The tile is 257 words, 4.11 us or
-576 pixel cycles. The set is then complete about 870 pixel cycles after stripe
-``N`` starts, which is within the stripe and its flush for every stripe of two
-rows or more (at least 1,025 cycles). Shorter stripes repeat the active set.
+kernels is 129 words, 2.06 us at the metrology rate or, at 140 MHz, 289
+pixel cycles, and fits in the first 513 cycles of stripe ``N``. The tile is
+257 words, 4.11 us or 576 pixel cycles at 140 MHz. The set is then complete
+about 870 pixel cycles at 140 MHz after stripe ``N`` starts, which is within
+the stripe and its flush for every stripe of two rows or more (at least 1,025
+cycles). On the 160 MHz grade the same words take 330, 658 and about 990
+pixel cycles, which leaves a two-row stripe about 34 cycles to spare, less
+about 5 for each FOCAL, SCALE, BANK or CEILING packet. Shorter stripes repeat
+the active set.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -372,7 +388,9 @@ between clock edges.
 ``pix_rst_n`` resets the pixel datapath alone: the stripe state (to idle), the
 line buffers' pointers, the window, the classifier and the lanes. Counting
 ``pix_clk`` edges from the fall of the pin, the beat sampled at the second
-edge is the last one that can be taken in, and it is lost with the rest. From
+edge is the last one that can be taken in, and it is lost with the rest. A
+stripe start sampled at the first edge still swaps in a complete pending set,
+and one sampled at the second edge does not. From
 the third edge on, ``pix_out_valid`` is low and no beat is accepted, until
 the pin rises. Where the fall lands inside the synchronizer's setup window,
 each of these happens one edge later. Output beats in flight are lost. The
@@ -425,8 +443,9 @@ Test mode
 ---------
 
 With ``scan_mode`` high every reset synchronizer, the pixel-clock copy of the
-metrology reset included, is bypassed, so the reset pins act directly and the
-tester holds them high while it shifts. ``scan_en`` high shifts the chains:
+metrology reset included, is bypassed, so the reset pins act directly, at the
+next edge of each clock that they reset, and the tester holds them high while
+it shifts. ``scan_en`` high shifts the chains:
 ``scan_in[i]`` feeds chain ``i`` and chain ``i`` ends at ``scan_out[i]``.
 Chains 0 to 6 are clocked by ``pix_clk`` and chain 7 by ``met_clk``. In
 functional mode both inputs are 0 and ``scan_out`` is not specified. The

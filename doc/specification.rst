@@ -88,7 +88,8 @@ Stage  Work                                                Unit
 With a continuous stream, beat (r+2, c+1) comes 2 x 256 + 1 = 513 cycles
 after beat (r, c), so the latency from pin to pin is 513 + 9 = 522 cycles.
 The formatter allows two rows plus 12 cycles, 524, so 2 cycles are left.
-Where each row takes ``T`` cycles the latency is ``2T + 10``.
+The latency with idle cycles is given in the interface document, Output timing
+and latency.
 
 The front end (stages 1 and 2, the line buffers and the classifier) moves on
 completion events, one per output beat. The lanes (stages 3 to 9) run every
@@ -143,7 +144,8 @@ them between clock edges.
 The hold requirement on SRAM inputs is up to 1.16 ns at the slow corner and
 0.44 ns at the fast one. To avoid about 1,200 delay cells, each macro's clock
 pin must arrive no later than the flops that launch into it, and preferably
-0.2 to 0.4 ns earlier, which also helps the read path. The skew limit of
+about 0.15 ns earlier, as the clock tree sets it, which also helps the read
+path. The skew limit of
 0.6 ns counts every clock sink, macros included.
 
 Kernel store

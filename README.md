@@ -5,7 +5,7 @@ head. It takes gray pixels from the rasterizer, four per clock at 140 MHz,
 gives every pixel a height by bilinear interpolation of a metrology grid,
 turns the defocus into one of 64 focus classes and applies that class's 5x5
 deconvolution kernel, and passes the result to the mirror-array formatter with
-a fixed latency of 522 cycles. Height tiles and configuration arrive on a
+a latency of 522 cycles on a continuous input stream. Height tiles and configuration arrive on a
 32-bit AXI4-Stream on the 62.5 MHz metrology clock. The block is `fdc`, in
 IHP SG13G2, with twelve SRAM macros, closed flat as one level.
 
