@@ -72,3 +72,13 @@ reset-4state-fails: $(TEST_RTL) tests/reset/reset_tb.sv
 	mkdir -p $(RESET_BUILD)
 	! { $(call reset_run,$(RESET_BUILD)/short,$(TEST_RTL),+pix_reset_ns=2 +met_reset_ns=2); } > $(RESET_BUILD)/short.log 2>&1
 	grep 'reset: FAIL, unknown outputs after reset' $(RESET_BUILD)/short.log
+
+# Port slacks of revision B's sign-off runs in mode func, from each run's
+# timing reports (make signoff-eco-run, signoff-ceiling-run-b,
+# signoff-fdc14-run-b and signoff-fdc15-run-b write the runs)
+.PHONY: port-slacks-b
+PORT_SLACK_RUNS_B = fdc_eco fdc_eco_1_1 fdc_eco_1_4 fdc_eco_1_5
+port-slacks-b:
+	@for name in $(PORT_SLACK_RUNS_B); do \
+	    echo "== $$name"; python3 tests/ports/port_slacks.py build/signoff/$$name func || exit 1; \
+	done
