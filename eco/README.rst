@@ -83,8 +83,13 @@ setting, constraint or the base changes. For example::
 
     make eco eco-count ECO_BUILD=build/eco-dev ECO_BASE=build/eco-dev/base/fdc.odb
 
-Sign-off of revision B is ``signoff/fdc_eco.toml``, with the same locked
-limits, macros, crossings and power feed points as revision A. Its
+Sign-off of revision B is ``signoff/fdc_eco.toml``. It includes the
+specification's locked limits of revision B, which are revision A's with the
+ECO's port budgets in mode func: 3.6 ns input delay on ``pix_in_*``, 3.9 ns
+output delay on ``pix_out_*`` and 8.0 ns on ``met_t*``, each the least that
+the constraints may set. The configurations of revision B's later releases
+(``fdc_eco_1_1``, ``fdc_eco_1_4``, ``fdc_eco_1_5``) include the same limits.
+Macros, crossings and power feed points are revision A's. Its
 ``[frozen]`` table keeps ports, clock tree, logic, pins, pin order and
 outline against the start DEF. The metrology pins are excepted, and so is
 ``scan_out[0]``, since the pin before it on the north edge is now

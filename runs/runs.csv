@@ -72,3 +72,5 @@ release-1.5-clone,2026-12-26,0befaf3,signoff,,,,,,,make -j4 signoff on a fresh c
 release-1.5-clone2,2026-12-26,0befaf3,signoff,0.646,0.000,0.066,,0,,make -j4 signoff on a fresh clone of 0befaf3 with an empty build folder: SIGNOFF PASS for all eight configurations in scope (fdc_1_5 and fdc_eco_1_5 31 passed each; fdc_eco_1_5 +0.613/+0.067); every own script passes; make exit 0 in 197 min; DEFs byte for byte the project's
 fdc15-hold-case,2026-12-26,5160e92,route,,,,,0,,re-stitch stage with a hold target of 0.15 ns on revision A's start: 8 delay cells over fill, their links' hold +0.357 to +0.393 ns at fast (all new links +0.151 at worst), 101 nets changed; with a buffer and 0.17 ns the stage fails on 2 links as it must
 fdc15-scripts-head,2026-12-26,a98a9d3,scripts,,,,,,,make fdc15-scripts in the project's folder with the delay-cell step and its two cases: make exit 0 in 13 min (both revisions' scripts, the failing cases and release 1.4's reference proof)
+eco-budgets-fails,2026-12-27,7bf7cde,signoff,0.711,0.000,0.067,,,,signoff run --only timing of fdc_eco with a copy of revision B's func constraints at revision A's 2.9/2.9/7.2 ns: FAIL on sdc input_delay/func and output_delay/func; with revision A's limits included the same copy passes sdc (21 of 21)
+eco-budgets-signoff,2026-12-27,7bf7cde,signoff,0.613,0.000,0.067,,0,,whole sign-off of fdc_eco fdc_eco_1_1 fdc_eco_1_4 fdc_eco_1_5 under revision B's limits on layouts rebuilt from committed files: SIGNOFF PASS 32 passed each; figures equal the record; port setup slack at slow (1.5) pixel in +1.626 out +1.135 metrology in +3.989 met_tready +4.861 ns

@@ -23,7 +23,8 @@ Releases of fdc, in `doc/`, holds every release's own table and story.
 
 Timing is sign-off's, on extracted parasitics, with 5% OCV and the 0.2 ns
 setup and 50 ps hold uncertainty, in both modes at every corner; revision B
-at its ECO port budgets. Figures of revisions A and B come from the whole
+at its ECO port budgets, which the specification's limits of revision B hold
+it to. Figures of revisions A and B come from the whole
 sign-off runs of release 1.5 with `--record` on the layouts of commit
 bf03201's stage and the project's own scripts on them (run record of
 release 1.5); the grade's from release 1.3's whole run on the layout of
@@ -37,6 +38,7 @@ record of release 1.3). The clean-clone verdicts are in the Releases table.
 | Hold slack, worst corner | 0 or more | +0.066 ns (fast corner) | +0.067 ns (fast corner) | +0.099 ns |
 | Throughput | 560 Mpixel/s (grade 640) | 560.07 Mpixel/s | same RTL | 640.0 Mpixel/s |
 | Pixel latency | two rows plus 12 cycles (524) | 522 cycles | 522 cycles | 522 cycles |
+| Port budgets, func, slow corner: setup slack of pixel in / pixel out / metrology in / `met_tready` | A: 2.9 / 2.9 / 7.2 ns; B and the grade: 3.6 / 3.9 / 8.0 ns | constrained at 3.6 / 3.9 / 8.0 ns; slacks not listed | +1.626 / +1.135 / +3.989 / +4.861 ns | constrained at 3.6 / 3.9 / 8.0 ns; slacks not listed |
 | pix_clk insertion, slow / fast | 3.0 ns or less | 1.873 / 0.772 ns | 1.875 / 0.773 ns | 1.717 / 0.694 ns |
 | pix_clk skew, SRAMs included, slow / fast | 0.6 ns, 0.5 ns kept as the budget | 0.485 / 0.172 ns | 0.484 / 0.173 ns | 0.503 / 0.204 ns |
 | Pixel scan chains | within 2 flops (flow's target) | 507 or 508 flops; depth 649 (chain 7) | the same | within 1 flop (release 1.3 changed no chain) |
@@ -47,7 +49,7 @@ record of release 1.3). The clean-clone verdicts are in the Releases table.
 | Static IR drop | 2% per rail | 0.072% | 0.072% | 0.08% |
 | DRC and LVS | no marker, no waiver | pass | pass | pass |
 | Power (workload) | none | 78.2 mW | 78.4 mW | 87.4 mW at 160 MHz |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed; 32 under revision B's limits (commit 7bf7cde) | SIGNOFF PASS, 31 passed |
 
 ## Releases
 
@@ -84,6 +86,20 @@ its equivalence reference and its own scripts, though the floorplan check,
 which is not among them, fails `chain_balance` on its layouts. Release 1.4
 passed sign-off, but its floorplan check fails `chain_balance`, so it is
 not called signed off; it is superseded by release 1.5 and kept buildable.
+
+From commit 7bf7cde, revision B's four configurations (`fdc_eco`,
+`fdc_eco_1_1`, `fdc_eco_1_4`, `fdc_eco_1_5`) include the specification's
+limits of revision B, which hold its ports to the ECO's budgets (3.6 ns
+pixel in, 3.9 ns pixel out, 8.0 ns metrology stream); before, they included
+revision A's, under which a constraint at 2.9 / 2.9 / 7.2 ns would have
+passed, and a copy at those figures now fails sign-off's sdc check. The
+whole sign-off of all four at 7bf7cde, on layouts rebuilt from committed
+files, gave SIGNOFF PASS (32 passed each) with every figure as recorded;
+every port budget holds on every revision B layout, worst setup slack at
+the slow corner +1.62 ns on the pixel inputs, +1.13 ns on the pixel outputs,
++3.98 ns on the metrology inputs and +4.86 ns on `met_tready` (run record
+Revision B's port budgets in sign-off). Revision B's own scripts, which
+read no limits, were not run again.
 
 After 0befaf3, commit 5160e92 gave the re-stitch stage its delay cell over
 fill for a new link that misses hold, with two cases of its own; release
