@@ -41,14 +41,14 @@ grade-t2,2026-12-25,after 3123958,final,-0.124,-1.526,-0.003,,0,1467648,spares a
 grade-t3,2026-12-25,after 3123958,final,-0.004,-0.004,0.034,,0,1466932,capture registers padded to a 0.2 ns lead by mean arrivals; 0.033 ns left after the derates
 grade-t4,2026-12-25,after 3123958,final,0.193,0.000,0.022,,0,1478918,lead by derated arrivals; skew 0.604 ns fails (second placement 0.601 ns)
 grade-t5,2026-12-25,after 3123958,final,0.147,0.000,0.025,,0,,SRAM branch repeaters every 300 um; skew 0.565 ns
-grade-t6,2026-12-25,after 3123958,final,0.067,0.000,0.020,,0,,lead 0.15 ns; skew 0.512 ns, second placement 0.595 ns
-grade-t7,2026-12-25,after 3123958,final,0.217,0.000,0.019,,0,,slot registers in front of their SRAM's read pins, lead 0.1 ns; skew 0.512/0.514 ns on both placements, second placement hold -0.018 ns
+grade-t6,2026-12-25,after 3123958,final,0.067,0.000,0.020,,0,,"lead 0.15 ns; skew 0.512 ns, second placement 0.595 ns"
+grade-t7,2026-12-25,after 3123958,final,0.217,0.000,0.019,,0,,"slot registers in front of their SRAM's read pins, lead 0.1 ns; skew 0.512/0.514 ns on both placements, second placement hold -0.018 ns"
 grade-t8,2026-12-25,53cb5ba,final,0.235,0.000,0.054,2,0,1474474,hold margin 0.15 ns; sign-off stopped on spare tie nets named as their cells
 grade-t9,2026-12-25,after 53cb5ba,final,0.309,0.000,0.078,1,0,,channel mouths at 30%; sign-off electrical fails on met_tvalid without its port buffer
-grade-t10,2026-12-25,after 53cb5ba,final,0.291,0.000,0.055,1,0,,port buffers dont_touch from placement on; skew 0.560 ns, second placement -0.236 ns
-grade-final,2026-12-25,5f1ad16,final,0.304,0.000,0.063,1,0,1474567,port buffers held in repair only; skew 0.503/0.204 ns, spread 0.236 ns; second placement 0.223/0.030 ns, skew 0.496 ns, spread 0.184 ns
+grade-t10,2026-12-25,after 53cb5ba,final,0.291,0.000,0.055,1,0,,"port buffers dont_touch from placement on; skew 0.560 ns, second placement -0.236 ns"
+grade-final,2026-12-25,5f1ad16,final,0.304,0.000,0.063,1,0,1474567,"port buffers held in repair only; skew 0.503/0.204 ns, spread 0.236 ns; second placement 0.223/0.030 ns, skew 0.496 ns, spread 0.184 ns"
 release-fdc_160,2026-12-25,37b63a7,signoff,0.330,0.000,0.099,1,0,,signoff run --release of fdc_160 in the project's folder: SIGNOFF PASS (32 passed)
-release-1.2-clone,2026-12-26,37b63a7,signoff,0.330,0.000,0.099,1,0,,make -j4 signoff on a fresh clone: fdc_160 PASS (31), fdc PASS, fdc_eco PASS, fdc_1_1 and fdc_eco_1_1 OPEN (equiv); every own script passes; make exit 0 in 114 minutes
+release-1.2-clone,2026-12-26,37b63a7,signoff,0.330,0.000,0.099,1,0,,"make -j4 signoff on a fresh clone: fdc_160 PASS (31), fdc PASS, fdc_eco PASS, fdc_1_1 and fdc_eco_1_1 OPEN (equiv); every own script passes; make exit 0 in 114 minutes"
 blank-t1,2026-12-26,6e8ac9b,eco,0.304,0.000,0.063,,0,1474567,metal-only edit with joined two-input spares (six in one cluster); route closed but the router moved a clock net wire and a data net segment
 blank-t2,2026-12-26,after 6e8ac9b,eco,0.304,0.000,0.063,,0,1474567,other nets held dont touch during the route; the same two nets moved
 blank-t3,2026-12-26,after 6e8ac9b,eco,0.304,0.000,0.063,,1,1474567,every other wire fixed during the route; 1 Metal1 spacing marker between two joined spares
@@ -70,7 +70,7 @@ release-fdc_1_5,2026-12-26,0befaf3,signoff,0.646,0.000,0.066,,0,,signoff run --r
 release-fdc_eco_1_5,2026-12-26,0befaf3,signoff,0.613,0.000,0.067,,0,,signoff run --release of fdc_eco_1_5 in the project's folder: SIGNOFF PASS (32 passed)
 release-1.5-clone,2026-12-26,0befaf3,signoff,,,,,,,make -j4 signoff on a fresh clone beside the release runs and a landing check: fdc fdc_eco fdc_1_1 fdc_eco_1_1 SIGNOFF PASS; fdc_160 and fdc_160_1_3 FAIL on a routing check time-out (the check alone passes); not finished at landing
 release-1.5-clone2,2026-12-26,0befaf3,signoff,0.646,0.000,0.066,,0,,make -j4 signoff on a fresh clone of 0befaf3 with an empty build folder: SIGNOFF PASS for all eight configurations in scope (fdc_1_5 and fdc_eco_1_5 31 passed each; fdc_eco_1_5 +0.613/+0.067); every own script passes; make exit 0 in 197 min; DEFs byte for byte the project's
-fdc15-hold-case,2026-12-26,5160e92,route,,,,,0,,re-stitch stage with a hold target of 0.15 ns on revision A's start: 8 delay cells over fill, their links' hold +0.357 to +0.393 ns at fast (all new links +0.151 at worst), 101 nets changed; with a buffer and 0.17 ns the stage fails on 2 links as it must
-fdc15-scripts-head,2026-12-26,a98a9d3,scripts,,,,,,,make fdc15-scripts in the project's folder with the delay-cell step and its two cases: make exit 0 in 13 min (both revisions' scripts, the failing cases and release 1.4's reference proof)
+fdc15-hold-case,2026-12-26,5160e92,route,,,,,0,,"re-stitch stage with a hold target of 0.15 ns on revision A's start: 8 delay cells over fill, their links' hold +0.357 to +0.393 ns at fast (all new links +0.151 at worst), 101 nets changed; with a buffer and 0.17 ns the stage fails on 2 links as it must"
+fdc15-scripts-head,2026-12-26,a98a9d3,scripts,,,,,,,"make fdc15-scripts in the project's folder with the delay-cell step and its two cases: make exit 0 in 13 min (both revisions' scripts, the failing cases and release 1.4's reference proof)"
 eco-budgets-fails,2026-12-27,7bf7cde,signoff,0.711,0.000,0.067,,,,signoff run --only timing of fdc_eco with a copy of revision B's func constraints at revision A's 2.9/2.9/7.2 ns: FAIL on sdc input_delay/func and output_delay/func; with revision A's limits included the same copy passes sdc (21 of 21)
 eco-budgets-signoff,2026-12-27,7bf7cde,signoff,0.613,0.000,0.067,,0,,whole sign-off of fdc_eco fdc_eco_1_1 fdc_eco_1_4 fdc_eco_1_5 under revision B's limits on layouts rebuilt from committed files: SIGNOFF PASS 32 passed each; figures equal the record; port setup slack at slow (1.5) pixel in +1.626 out +1.135 metrology in +3.989 met_tready +4.861 ns
