@@ -112,6 +112,19 @@ The worst setup paths are ``pix_in_valid`` to ``u_stripe_ctrl.in_valid``,
 ``met_tready``. Every budget of revision B holds on every layout, so no
 item goes to the pending list.
 
+Release bars
+------------
+
+``signoff run signoff/fdc_eco_1_5.toml --release -j 3`` at commit a4b1a3a
+(these records, with the limits of 7bf7cde) on the same layout::
+
+    PASS  sdc          21 of 21 items passed, 1284 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fdc_eco_1_5: 32 passed; not applicable: levels, faults
+
+Landing check: ``.ci/run`` on a clean clone of a4b1a3a with an empty HOME,
+exit 0 in 10 minutes.
+
 Not run here: revision A's and the grade's configurations, which do not
-include the changed limits; the project's own scripts on these layouts,
-which read no limits; and ``signoff run --release`` of ``fdc_eco_1_5``.
+include the changed limits, and the project's own scripts on these layouts,
+which read no limits.

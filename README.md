@@ -98,8 +98,9 @@ files, gave SIGNOFF PASS (32 passed each) with every figure as recorded;
 every port budget holds on every revision B layout, worst setup slack at
 the slow corner +1.62 ns on the pixel inputs, +1.13 ns on the pixel outputs,
 +3.98 ns on the metrology inputs and +4.86 ns on `met_tready` (run record
-Revision B's port budgets in sign-off). Revision B's own scripts, which
-read no limits, were not run again.
+Revision B's port budgets in sign-off). `signoff run --release` of `fdc_eco_1_5` at
+a4b1a3a: SIGNOFF PASS, 32 passed. Revision B's own scripts, which read no
+limits, were not run again.
 
 After 0befaf3, commit 5160e92 gave the re-stitch stage its delay cell over
 fill for a new link that misses hold, with two cases of its own; release
