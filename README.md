@@ -5,9 +5,10 @@ head. It takes gray pixels from the rasterizer, four per clock at 140 MHz,
 gives every pixel a height by bilinear interpolation of a metrology grid,
 turns the defocus into one of 64 focus classes and applies that class's 5x5
 deconvolution kernel, and passes the result to the mirror-array formatter with
-a latency of 522 cycles on a continuous input stream. Height tiles and configuration arrive on a
-32-bit AXI4-Stream on the 62.5 MHz metrology clock. The block is `fdc`, in
-IHP SG13G2, with twelve SRAM macros, closed flat as one level.
+a latency of 522 cycles on a continuous input stream. Height tiles and
+configuration arrive on a 32-bit AXI4-Stream on the 62.5 MHz metrology
+clock. The block is `fdc`, in IHP SG13G2, with twelve SRAM macros, closed
+flat as one level.
 
 Three parts ship: revisions A (metrology stream on the north edge) and B
 (on the south edge, made from A by a pin ECO) at 140 MHz, now at release
@@ -49,7 +50,7 @@ record of release 1.3). The clean-clone verdicts are in the Releases table.
 | Static IR drop | 2% per rail | 0.072% | 0.072% | 0.08% |
 | DRC and LVS | no marker, no waiver | pass | pass | pass |
 | Power (workload) | none | 78.2 mW | 78.4 mW | 87.4 mW at 160 MHz |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed; 32 under revision B's limits (commit 7bf7cde) | SIGNOFF PASS, 31 passed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed (`--record`); 32 passed under revision B's limits at commit 7bf7cde | SIGNOFF PASS, 31 passed |
 
 ## Releases
 
@@ -87,20 +88,19 @@ which is not among them, fails `chain_balance` on its layouts. Release 1.4
 passed sign-off, but its floorplan check fails `chain_balance`, so it is
 not called signed off; it is superseded by release 1.5 and kept buildable.
 
-From commit 7bf7cde, revision B's four configurations (`fdc_eco`,
-`fdc_eco_1_1`, `fdc_eco_1_4`, `fdc_eco_1_5`) include the specification's
-limits of revision B, which hold its ports to the ECO's budgets (3.6 ns
-pixel in, 3.9 ns pixel out, 8.0 ns metrology stream); before, they included
-revision A's, under which a constraint at 2.9 / 2.9 / 7.2 ns would have
-passed, and a copy at those figures now fails sign-off's sdc check. The
-whole sign-off of all four at 7bf7cde, on layouts rebuilt from committed
-files, gave SIGNOFF PASS (32 passed each) with every figure as recorded;
-every port budget holds on every revision B layout, worst setup slack at
-the slow corner +1.62 ns on the pixel inputs, +1.13 ns on the pixel outputs,
-+3.98 ns on the metrology inputs and +4.86 ns on `met_tready` (run record
-Revision B's port budgets in sign-off). `signoff run --release` of `fdc_eco_1_5` at
-a4b1a3a: SIGNOFF PASS, 32 passed. Revision B's own scripts, which read no
-limits, were not run again.
+Revision B's four configurations (`fdc_eco`, `fdc_eco_1_1`, `fdc_eco_1_4`,
+`fdc_eco_1_5`) include the specification's limits of revision B, which hold
+its ports to the ECO's budgets in mode func (3.6 ns pixel in, 3.9 ns pixel
+out, 8.0 ns metrology stream); a copy of its constraints at revision A's
+2.9 / 2.9 / 7.2 ns fails sign-off's sdc check. The whole sign-off of all
+four under these limits, at commit 7bf7cde on layouts rebuilt from committed
+files, gave SIGNOFF PASS (32 passed each) with every figure as recorded, and
+`--release` of `fdc_eco_1_5` at a4b1a3a SIGNOFF PASS (32 passed). Every
+port budget holds on every revision B layout: worst setup slack at the slow
+corner +1.62 ns on the pixel inputs, +1.13 ns on the pixel outputs, +3.98 ns
+on the metrology inputs and +4.86 ns on `met_tready` (run record Revision
+B's port budgets in sign-off). Revision B's own scripts, which read no
+limits, were not run again under them.
 
 After 0befaf3, commit 5160e92 gave the re-stitch stage its delay cell over
 fill for a new link that misses hold, with two cases of its own; release
