@@ -125,6 +125,26 @@ Release bars
 Landing check: ``.ci/run`` on a clean clone of a4b1a3a with an empty HOME,
 exit 0 in 10 minutes.
 
-Not run here: revision A's and the grade's configurations, which do not
-include the changed limits, and the project's own scripts on these layouts,
-which read no limits.
+Clean clone
+-----------
+
+A fresh clone of commit 0119a30 (these records and the README) with an
+empty build folder ran ``make -j4 signoff SIGNOFF_FLAGS="-j 3"`` on an
+otherwise quiet machine: make exit 0 in 122 minutes, every own script
+passing (``own scripts: make exit 0``)::
+
+    SIGNOFF PASS fdc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS fdc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_1_1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_160_1_3: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_eco_1_1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_1_5: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS fdc_eco_1_5: 31 passed; not applicable: lock, levels, faults
+
+The lock is not applicable outside the project's folder. The clone's DEFs of
+the base, revision B's pin ECO, its release 1.1 and its release 1.5 (and
+release 1.5's netlist) are byte for byte those of the runs above, its
+checkout stayed clean, and its ``fdc_eco_1_5`` port slacks equal the table's.
+``fdc_eco_1_4`` is not in ``make signoff`` (release 1.4 is superseded); it
+ran above by its own target.

@@ -75,3 +75,4 @@ fdc15-scripts-head,2026-12-26,a98a9d3,scripts,,,,,,,"make fdc15-scripts in the p
 eco-budgets-fails,2026-12-27,7bf7cde,signoff,0.711,0.000,0.067,,,,signoff run --only timing of fdc_eco with a copy of revision B's func constraints at revision A's 2.9/2.9/7.2 ns: FAIL on sdc input_delay/func and output_delay/func; with revision A's limits included the same copy passes sdc (21 of 21)
 eco-budgets-signoff,2026-12-27,7bf7cde,signoff,0.613,0.000,0.067,,0,,whole sign-off of fdc_eco fdc_eco_1_1 fdc_eco_1_4 fdc_eco_1_5 under revision B's limits on layouts rebuilt from committed files: SIGNOFF PASS 32 passed each; figures equal the record; port setup slack at slow (1.5) pixel in +1.626 out +1.135 metrology in +3.989 met_tready +4.861 ns
 release-fdc_eco_1_5-limits,2026-12-27,a4b1a3a,signoff,0.613,0.000,0.067,,0,,signoff run --release of fdc_eco_1_5 under revision B's limits in the project's folder: SIGNOFF PASS (32 passed; sdc 21 of 21; record 17 of 17)
+head-clone-0119a30,2026-12-27,0119a30,signoff,0.646,0.000,0.066,,0,,"make -j4 signoff on a fresh clone of 0119a30 with an empty build folder: SIGNOFF PASS for all eight configurations in scope (revision B's under revision B's limits), own scripts make exit 0, make exit 0 in 122 min; DEFs byte for byte the project's"
